@@ -1,0 +1,271 @@
+Interface of the region
+=======================
+
+The region ``fic_top`` holds eight tiles (``doc/tile.rst``), four edge
+streams in and four out at the north edge, a register port that loads
+configuration frames and controls power, and the 288-bit bus that passes
+straight through. This page gives what is seen at every port and register
+of the top. It is the reference for the testbenches and the model.
+
+Clocks and resets
+-----------------
+
+=============== ========= ===================================================
+clock           period    logic
+=============== ========= ===================================================
+``fab_clk``     0.909 ns  tiles, loader, FIFO read side, power control, streams
+``bus_clk``     1.000 ns  bus stages
+``reg_clk``     4.000 ns  register port, FIFO write side
+=============== ========= ===================================================
+
+The clocks are asynchronous to each other. Each has an active-low reset
+pin (``fab_rst_n``, ``bus_rst_n``, ``reg_rst_n``) that may assert and
+release at any time, and passes a two-stage reset synchronizer of its own
+clock. Every register then has a synchronous reset. In test mode
+(``test_mode`` = 1) every synchronizer's output is held released.
+
+Each reset pin must stay low for at least 40 ns. That covers the
+synchronizer of the slowest clock (``reg_clk``), and the frame buffer's
+reset handshake between ``reg_clk`` and ``fab_clk``. A shorter pulse may
+be missed.
+
+============== ======================================================================
+reset alone    effect
+============== ======================================================================
+``fab_rst_n``  The top's fab_clk logic is reset: the loader stops, the clamps are
+               asserted, firmware's fabric-reset bit is set, every tile clock enable
+               is cleared, every stream unit is emptied, and the frame buffer is
+               emptied through its reset handshake. The tiles are reset and lose
+               their configuration. The register port and the bus keep running.
+``reg_rst_n``  The register port is reset and an access in progress is abandoned
+               without ``reg_ack``. The frame buffer is emptied through its reset
+               handshake, so frames not yet loaded are dropped. The fab_clk control
+               registers (clamp, fabric reset, clock enables, thresholds, join
+               mask) keep their values, and the fabric and streams keep running.
+``bus_rst_n``  Both bus stages are cleared, so ``bus_out`` reads zero from the
+               second ``bus_clk`` edge after the reset is sampled until two edges
+               after it is released. Nothing else is affected.
+============== ======================================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``stream_in{k}_ready`` and ``stream_out{k}_valid`` are 0 while the
+fab_clk domain is in reset, and ``reg_ack`` is 0 while the reg_clk domain
+is in reset. The first cycle after a reset's synchronizer releases is an
+ordinary cycle in which a transfer may take place.
+
+Register port
+-------------
+
+================= ===== ======= ================================================
+port              dir   width   use
+================= ===== ======= ================================================
+``reg_req``       in    1       request
+``reg_we``        in    1       1 for a write, 0 for a read
+``reg_addr``      in    16      word address
+``reg_wdata``     in    32      write data
+``reg_ack``       out   1       access complete, one cycle
+``reg_rdata``     out   32      read data, valid while ``reg_ack`` is 1, else 0
+================= ===== ======= ================================================
+
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` and holds them until it samples ``reg_ack`` = 1. The port
+raises ``reg_ack`` for exactly one cycle per access. The access is
+complete at the edge that samples ``reg_ack`` = 1; the requester may drop
+``reg_req`` or present the next access in the following cycle, and the
+port takes no request in the cycle in which ``reg_ack`` is 1. The port
+handles one access at a time, in order.
+
+Every access completes within 80 ``reg_clk`` cycles, whatever state the
+fabric, the frame buffer or the other clock domains are in.
+
+Address map
+-----------
+
+=============== ======== ====== ===============================================================
+address         name     access contents
+=============== ======== ====== ===============================================================
+0x0000          CTRL     rw     [0] fabric reset (1 after ``fab_rst_n``), [1] clamp
+                                (1 after ``fab_rst_n``), [15:8] tile clock enables (0)
+0x0001          STATUS   ro     [0] loader idle, [1] frame buffer full, [2] tiles ready
+                                (out of reset and past the release hold), [3] power good,
+                                [4] fab_clk domain in reset, [12:8] free frame buffer entries
+0x0002          ERROR    rw1c   [0] frame rejected, [1] control write dropped (sticky)
+0x0003          JOIN     rw     [3:0] join mask of the stream in units (0)
+0x0004 to 0007  THRESH k rw     [4:0] free-entry threshold of stream out unit k (2)
+0x8000 to 87FF  FRAME    wo     frame write, address fields below
+=============== ======== ====== ===============================================================
+
+Values in parentheses are those after the reset of the register's domain.
+CTRL, JOIN and THRESH are fab_clk registers. An access to them is carried
+to fab_clk by a request and acknowledge handshake and completes once the
+fab_clk side has taken the write or returned the read data, within 12
+``reg_clk`` cycles. While the fab_clk domain is in reset (STATUS[4]) such
+a write is completed without effect and sets ERROR[1], and such a read
+returns 0. ``reg_rst_n`` alone never changes them.
+
+STATUS bits from the fab_clk domain pass two-stage synchronizers and lag
+by up to three ``reg_clk`` cycles. A read of an address that this table
+does not name returns 0, and a write there is ignored; both complete.
+
+Frames
+------
+
+A frame write at address ``0x8000 | bcast << 9 | tile << 6 | index``
+carries ``reg_wdata`` to frame ``index`` (6 bits) of tile ``tile`` (3
+bits), or of all eight tiles when ``bcast`` is 1 (``tile`` is then
+ignored). Address bits 14:10 are ignored.
+
+A frame write is pushed into the 16-entry frame buffer and acknowledged
+when the buffer has room and both of its sides are out of reset. While the
+buffer is full the write waits. If it still cannot be pushed 64
+``reg_clk`` cycles after it was requested, it is acknowledged without
+effect and ERROR[0] is set. STATUS[12:8] gives the free entries as seen
+from the ``reg_clk`` side, which may lag the loader by three cycles.
+
+The loader pops the oldest frame when every tile that it targets is
+ready: power good (``fab_pgood`` synchronized to fab_clk) is 1, the tile's
+clock enable is 1, and the tile is out of reset and past its release hold.
+Until then the frame waits in the buffer, and frames behind it wait too.
+A popped frame is written to the tile's config port (``cfg_we`` of every
+target, ``cfg_addr`` = index, ``cfg_data`` = data) two fab_clk cycles
+after the pop. Frames reach the tiles in the order that they were written.
+STATUS[0] is 1 while the buffer is empty and no write is on its way to a
+tile.
+
+Power control
+-------------
+
+``fic_power_ctrl`` holds the clamp register, the fabric-reset bit and the
+eight tile clock enables, all fab_clk registers set by firmware through
+CTRL. The tiles are in reset while any of these holds: the fab_clk domain
+is in reset, CTRL[0] is 1, or power good is 0. When all three end, the
+tiles stay in reset for 16 more fab_clk cycles. A tile's clock runs while
+its enable is 1, while the tiles are in reset, and for 8 fab_clk cycles
+after the tile reset is released, so that the tile's own reset pipeline
+always clears. The loader treats the tiles as in reset until those 8
+cycles have passed.
+
+While CTRL[1] is 1, every clamp holds its output at 0: the data, valid
+and ready bits that the north-row tiles drive toward the stream units.
+The scan-output clamps are enabled by CTRL[1] and 0 while ``test_mode``
+is 1, so scan data always passes in test mode.
+
+The power-down and reload sequence for firmware:
+
+1. Write CTRL with [1] = 1 and [0] = 1 (clamp, then reset). Clock
+   enables may stay as they are.
+2. Wait for STATUS[0] = 1 if frames are still being loaded.
+3. The regulator switches VDD_FAB off; ``fab_pgood`` falls.
+4. To reload: wait for ``fab_pgood`` = 1 (STATUS[3]).
+5. Write CTRL with [0] = 0, [1] = 1 and the clock enables of the tiles
+   in use.
+6. Wait for STATUS[2] = 1, then write the frames, or write them at once:
+   they wait in the buffer until the tiles are ready.
+7. Wait for STATUS[0] = 1, then write CTRL[1] = 0 to release the clamps.
+
+Edge streams
+------------
+
+======================================= ===== ==================================================
+port                                    dir   use
+======================================= ===== ==================================================
+``stream_in{k}_data[31:0]``             in    word offered to stream in unit k
+``stream_in{k}_valid``                  in    word valid
+``stream_in{k}_ready``                  out   unit k takes the word at an edge where valid and
+                                              ready are both 1
+``stream_out{k}_data[31:0]``            out   word from stream out unit k
+``stream_out{k}_valid``                 out   word valid
+``stream_out{k}_ready``                 in    the outside takes the word at an edge where valid
+                                              and ready are both 1
+======================================= ===== ==================================================
+
+Stream k sits above north-row tile k. The units connect to the tile's N
+side as follows; these tracks are not looped back.
+
+================================ =============================================
+tile k N-side track              connection
+================================ =============================================
+word in track 0                  stream in unit k data
+control in track 0               stream in unit k valid
+control out track 1 (clamped)    fabric ready for stream in unit k
+word out track 0 (clamped)       stream out unit k data
+control out track 0 (clamped)    stream out unit k valid
+control in track 1               stream out unit k ready toward the fabric
+================================ =============================================
+
+Stream in unit k holds two words. ``stream_in{k}_ready`` is a register.
+It is 1 in a cycle when the unit holds fewer than two words, the clamp is
+0 and the tiles are not in reset, all three as registered at the start of
+that cycle. At an edge where the unit holds a word and samples fabric
+ready = 1 (and it is not in the join mask), it pops that word, and during
+the following cycle it drives the word with valid = 1 into the tile. In
+every other cycle valid is 0 and the data track holds its last value.
+Units whose bits are set in JOIN form one join group: they pop only
+together, at an edge where every member holds a word and every member
+samples fabric ready = 1. While the clamp is 1 the units are emptied, so
+a word offered before or during power-down never reaches the next kernel.
+
+Stream out unit k holds 16 words. At every edge where it samples valid =
+1 from the tile it pushes the data word; a push into a full unit is lost.
+The ready bit toward the fabric is a register, 1 in a cycle when the unit
+has more free entries than THRESH k. The outside sees the oldest word
+with ``stream_out{k}_valid`` = 1 while the unit is not empty; a word
+pushed into an empty unit is offered from the cycle after its push. Words
+already in the unit stay deliverable while the clamp is 1.
+
+A stream runs at one word a cycle when the kernel's round trip (fabric
+ready out of the tile to the next valid word back in) is at most 14
+cycles, with THRESH k set to that round trip.
+
+Tile array
+----------
+
+Tiles 0 to 3 form the north row, west to east, and tile c+4 sits below
+tile c. The south row is rotated by 180 degrees, so its own S side faces
+the spine and its own W side faces east. Track t always meets track t.
+
+========================================== ==========================================
+from                                       to
+========================================== ==========================================
+tile c E out (c = 0 to 2)                  tile c+1 W in
+tile c+1 W out                             tile c E in
+tile c+4 W out (c = 0 to 2)                tile c+5 E in
+tile c+5 E out                             tile c+4 W in
+tile c S out (c = 0 to 3)                  tile c+4 S in
+tile c+4 S out                             tile c S in
+========================================== ==========================================
+
+At the array's edge an out track drives the in track of the same side and
+index: the N sides of tiles 0 to 3 (except the stream tracks above), the W
+side of tile 0, the E side of tile 3, the E side of tile 4, the W side of
+tile 7 and the N sides of tiles 4 to 7. Word out track 0 of each
+north-row tile goes to its stream out unit only.
+
+Each tile's config port is fed by the loader, and its ``fab_rst_n`` by
+power control, both as described above.
+
+Bus
+---
+
+``bus_in[287:0]`` is registered by stage 1 and stage 2 on ``bus_clk``
+and appears on ``bus_out[287:0]`` two edges after it is sampled. A word
+is taken every cycle, so the bus runs at one word a cycle. Both stages
+are cleared by ``bus_rst_n``. The bus does not depend on the fabric,
+which may be off.
+
+Test
+----
+
+================= ===== ====== ==========================================================
+port              dir   width  use
+================= ===== ====== ==========================================================
+``scan_en``       in    1      scan shift enable, also the clock gates' test enable
+``test_mode``     in    1      holds resets released and opens the scan-output clamps
+``fab_pgood``     in    1      VDD_FAB power good, asynchronous
+``scan_in``       in    40     [4i+c]: chain c of tile i; [39:32]: the top's own chains
+``scan_out``      out   40     as ``scan_in``; tile chains pass a clamp
+================= ===== ====== ==========================================================
+
+The top's own chains are inserted by the flow and read 0 in the RTL. Each
+stays inside one clock domain: five on fab_clk, one on bus_clk and two on
+reg_clk.
