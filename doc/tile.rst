@@ -72,7 +72,8 @@ write sampled at edge k updates its frame at edge k+1, and the new
 configuration steers the out registers from edge k+2 on. Frames with an
 index of 38 or more are ignored. Frame bits that this map does not name
 are not stored. Each frame's registers share one clock gate, which opens
-only for a write to that frame or during reset.
+only for a write to that frame, during reset, and during scan shift
+(``scan_en`` on its test enable).
 
 Out tracks and output selects
 -----------------------------
@@ -122,7 +123,10 @@ tracks, those whose index t satisfies t mod 4 = j. Its 5-bit select code c
 reads control in track 4*(c mod 8)+j of side (c div 8).
 
 Compute sites read only in tracks, so no site feeds another in the same
-cycle. The longest path of a hop is a neighbour's out register, the
+cycle. Note that a configuration register steers its select in the cycle
+after it is written, so the path from a configuration register through a
+word input select, a unit and an output select is a single-cycle path
+like the hop. The longest path of a hop is a neighbour's out register, the
 channel, a word input select, an add/logic unit and a word output select.
 
 Frame map
