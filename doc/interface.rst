@@ -1,7 +1,8 @@
 Interface of the region
 =======================
 
-The region ``fic_top`` holds eight tiles (``doc/tile.rst``), four edge
+The region ``fic_top`` holds eight tiles (see the tile specification,
+:doc:`tile`), four edge
 streams in and four out at the north edge, a register port that loads
 configuration frames and controls power, and the 288-bit bus that passes
 straight through. This page gives what is seen at every port and register
@@ -76,7 +77,9 @@ port takes no request in the cycle in which ``reg_ack`` is 1. The port
 handles one access at a time, in order.
 
 Every access completes within 80 ``reg_clk`` cycles, whatever state the
-fabric, the frame buffer or the other clock domains are in.
+fabric, the frame buffer or the resets of the other clock domains are in.
+The three clocks are free-running; the bound assumes that ``fab_clk``
+runs whenever ``reg_clk`` does.
 
 Address map
 -----------
@@ -261,11 +264,13 @@ port              dir   width  use
 ================= ===== ====== ==========================================================
 ``scan_en``       in    1      scan shift enable, also the clock gates' test enable
 ``test_mode``     in    1      holds resets released and opens the scan-output clamps
-``fab_pgood``     in    1      VDD_FAB power good, asynchronous
 ``scan_in``       in    40     [4i+c]: chain c of tile i; [39:32]: the top's own chains
 ``scan_out``      out   40     as ``scan_in``; tile chains pass a clamp
 ================= ===== ====== ==========================================================
 
 The top's own chains are inserted by the flow and read 0 in the RTL. Each
-stays inside one clock domain: five on fab_clk, one on bus_clk and two on
-reg_clk.
+stays inside one clock domain: bits 36:32 are the five fab_clk chains,
+bit 37 the bus_clk chain and bits 39:38 the two reg_clk chains.
+
+``fab_pgood`` is the power-good input of VDD_FAB. It is asynchronous and
+is synchronized into fab_clk and reg_clk.

@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began.
+Each row is a case that failed when it was worked through the plan, with its
+severity, the fix as it now stands in the design, and the run or check that
+shows the fix. The fixes are specified in the :doc:`region plan <plan>` and
+the :doc:`interface specification <interface>`, and the runs are described
+in the :doc:`verification plan <verification>`.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R1
+     - A kernel with one hop each way runs at full rate and the outside
+       drops ``stream_out0_ready``. With two-entry buffers at both ends the
+       in unit keeps popping until the fabric's registered ready reaches it,
+       so 2h + 1 words arrive at an out unit with one free entry (two lost
+       at h = 1, eight at h = 4). A word held in the in unit is also taken
+       again in each cycle, since the fabric registers its in tracks in
+       each cycle.
+     - high
+     - Stream out unit k is a 16-entry FIFO whose ready toward the fabric is
+       1 while its free entries exceed THRESH k, which firmware sets to the
+       kernel's round trip. Stream in unit k drives valid only in the cycle
+       after a pop. Full rate holds for round trips up to 14 cycles, and the
+       north strip is 10 um high to hold the FIFOs.
+     - Top bench, back-pressure run: kernels of one and of seven hops each
+       way, random ``stream_out_ready``, every word checked once and in
+       order. Top bench, workload run: ``edge_words_per_cycle`` of 8.
+   * - R2
+     - The fabric is off, clamped and in reset, but an empty stream in unit
+       still shows ``stream_in0_ready`` = 1. Two words are accepted and
+       later become the first inputs of the next kernel.
+     - medium
+     - ``stream_in{k}_ready`` is a register that is 1 only while the unit
+       holds fewer than two words, the clamp is 0 and the tiles are out of
+       reset. The in units are emptied while the clamp is 1.
+     - Top bench, power-down run: words offered during power-down, fabric
+       reset and reload are refused, and the first word after reload is the
+       first one offered after the clamps release.
+   * - R3
+     - The clamp enable is a reg_clk register that drives 136 fab_clk
+       clamps. A ``reg_rst_n`` pulse alone sets it at a random fab_clk
+       phase, so a stream out register captures a word with valid high and
+       some data bits already cleared. After a minimum-length reset of all
+       domains the enable stays unknown for up to three reg_clk edges, so a
+       four-state run loads X into the stream out valid.
+     - high
+     - The clamp register is CTRL[1] in ``fic_power_ctrl``, a fab_clk
+       register written through the synchronized control path and set only
+       by ``fab_rst_n``. A register-port reset alone leaves it unchanged.
+     - Top bench, single-reset run: ``reg_rst_n`` alone in mid-traffic
+       leaves the streams intact. Four-state reset check and power-off
+       simulation: no output unknown.
+   * - R4
+     - One side of the frame buffer is reset alone. With both pointers at
+       5, ``reg_rst_n`` clears the write pointer, the read side sees the
+       buffer as not empty, and the loader pops stale frames into running
+       tiles. A ``fab_rst_n`` shorter than a reg_clk period is not seen by
+       the write side.
+     - high
+     - A reset of either side reaches the other as a stretched request with
+       an acknowledge. Both pointers and their synchronized copies are
+       cleared only while both sides are in reset, and the port holds frame
+       writes until both sides are out of reset. The specification's minimum
+       reset length covers the round trip.
+     - Top bench, minimum-reset run: each reset alone with frames in flight
+       and with the buffer full, at the minimum length, from a random start
+       state and in each cycle of a pointer transfer. No stale frame reaches
+       a tile.
+   * - R5
+     - Firmware writes 30 frames after ``fab_pgood`` rises but before it
+       releases the fabric reset, or to a tile whose clock is gated. Each
+       write is acknowledged, the loader pops each within a few cycles, and
+       the tiles drop them all.
+     - medium
+     - The loader pops a frame only when every tile it targets has power
+       good, its clock enable set and its reset released past the release
+       hold. Until then frames wait in the buffer. STATUS[0] shows the
+       loader idle, and a write that finds the buffer full is bounded as in
+       S2 below.
+     - Top bench, early-frame run: frames written before power good, before
+       reset release and to a gated tile are all applied once the tile is
+       ready, and the routes they set carry data as the model predicts.
+   * - R6
+     - Power-down applies the fabric reset after the tile clocks are gated,
+       and reload opens the gates and releases the reset in one write. The
+       two synchronized bits resolve independently, so the synchronous
+       reset never sees an edge and the configuration keeps its power-up
+       state.
+     - medium
+     - A tile's clock runs whenever the tiles are in reset, and the tiles
+       stay in reset for 16 fab_clk cycles after power good, the fabric
+       reset bit and the fab_clk domain reset have all released.
+     - Top bench, power-down run from a random start state. Power-off
+       simulation with the fabric reset released in the same write as the
+       clock enables.
+   * - R7
+     - The hop at SS with kit figures: 85 ps clock to Q, two port buffers of
+       about 38 ps, an 11-level 32-bit add with its result mux at about
+       380 ps, and OCV on about 290 ps of unshared clock path come to about
+       918 ps in LVT against 909 ps.
+     - medium
+     - The word path is planned in SLVT, about 17% of the tile's cells and
+       within the limit of 28%. The add/logic unit is built for depth with
+       one-hot selects, a prefix adder, and the logic results merged before
+       the last mux. The trial placement must show the hop within 5% of the
+       period, or the architecture changes before the RTL freezes.
+     - Trial placement record: worst hop path and SLVT share of the tile at
+       SS with scan, clock gates, OCV and uncertainty. Flat timing of the
+       tile-to-tile paths after routing.
+   * - R8
+     - The outline is sized from the first synthesis area at 52%. The scan
+       swap (6%) and the growth to routing (8 to 24%) leave the routed tile
+       at 59 to 67%, and ``WORD_TRACKS`` is chosen against the wrong cell
+       count.
+     - medium
+     - The outline and ``WORD_TRACKS`` come from the placed area and cell
+       count after scan insertion and the clock tree. The assumed tile
+       grows to 2,800 um2 (79 x 69 um) and the region to 350 x 175 um.
+     - Floorplan check in CI: tile utilization of 52% on the placed design.
+       Trial placement record of the sizing run.
+   * - R9
+     - With the south row mirrored about the x axis, the S out and S in
+       pins of a track keep their x, so each pair of links across the
+       spine must swap tracks inside the spine that also carries the bus
+       (768 crossings at four word tracks).
+     - medium
+     - The south row is rotated by 180 degrees and S in of each track sits
+       at the mirror x of its S out, so each spine crossing is a straight
+       wire. A south-row tile sees its neighbours with N and S swapped and E
+       and W swapped.
+     - Floorplan check in CI: south-row orientation and S pin positions. Top
+       global route: no jog on a tile-to-tile net in the spine. The model and
+       the top bench use the rotated connectivity (top bench, tile-array
+       run).
+
+Second reading
+--------------
+
+A second reading of the plan found four more cases. Each held for the plan,
+and each is fixed in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - S1
+     - A kernel adds stream 0 to stream 1 word by word. The producer of
+       stream 1 starts two cycles after that of stream 0. Each in unit pops
+       on its own, so the add/logic unit meets word n of stream 0 with the
+       last value held on the stream 1 track, and the fabric has no buffer
+       to realign them. Words are lost or mispaired.
+     - high
+     - Stream in units whose bits are set in the JOIN register form a join
+       group. They pop only together, at an edge where every member holds a
+       word and samples fabric ready = 1.
+     - Top bench, join run: two streams in a join group with producers out
+       of step and random gaps, every result checked against the pair it
+       must come from.
+   * - S2
+     - Firmware writes frames to a tile whose clock enable is 0. The loader
+       waits, the 16-entry buffer fills, and the next frame write holds
+       ``reg_ack`` low indefinitely. The CTRL write that would enable the tile
+       cannot be issued, so the port is deadlocked.
+     - high
+     - A frame write that cannot be pushed 64 reg_clk cycles after it was
+       requested is acknowledged without effect and sets the sticky
+       ERROR[0]. STATUS[12:8] gives the free entries, and control accesses
+       always complete, each access within 80 reg_clk cycles.
+     - Top bench, full-buffer run: frames to a gated tile fill the buffer,
+       the next write is rejected with ERROR[0] after 64 cycles, the CTRL
+       write that opens the clock completes, the waiting frames are then
+       applied, and STATUS[12:8] follows the model.
+   * - S3
+     - Firmware releases the fabric reset while a tile's clock enable is 0.
+       The gate closes as the reset releases, so the tile's two-stage reset
+       pipeline never sees the release and its internal reset stays
+       asserted. When firmware later enables the clock and loads the tile,
+       the first frame arrives while the internal reset still clears the
+       configuration, and it is erased.
+     - medium
+     - Each tile clock stays open for 8 fab_clk cycles after the tile reset
+       is released, so the reset pipeline always clears. The loader treats
+       the tiles as in reset until those 8 cycles have passed.
+     - Top bench, late-enable run: reset released with a clock enable at 0,
+       the enable set later, and the first frame loaded at once. The route
+       it sets carries data as the model predicts.
+   * - S4
+     - In shift mode the clamp register sits on a fab_clk chain, so its
+       output follows the scan data. In each cycle that it holds 1, the
+       scan-output clamps force the tile chains' outputs to 0, so all tile
+       chains unload corrupt data whenever all chains shift together.
+     - medium
+     - The scan-output clamp enable is the clamp register ANDed with
+       ``~test_mode``, in always-on logic after the register, so the clamps
+       stay open throughout test mode.
+     - Scan-shift simulation: random data in all 40 chains at once, every
+       chain checked at its output.
