@@ -155,9 +155,10 @@ is 1, so scan data always passes in test mode.
 
 The power-down and reload sequence for firmware:
 
-1. Write CTRL with [1] = 1 and [0] = 1 (clamp, then reset). Clock
+1. Wait for STATUS[0] = 1 if frames are still being loaded, because
+   the loader stops once the fabric reset is set.
+2. Write CTRL with [1] = 1 and [0] = 1 (clamp and reset). Clock
    enables may stay as they are.
-2. Wait for STATUS[0] = 1 if frames are still being loaded.
 3. The regulator switches VDD_FAB off; ``fab_pgood`` falls.
 4. To reload: wait for ``fab_pgood`` = 1 (STATUS[3]).
 5. Write CTRL with [0] = 0, [1] = 1 and the clock enables of the tiles

@@ -1,0 +1,107 @@
+// Power control on fab_clk. It holds the CTRL fields (clamp, fabric reset and
+// the eight tile clock enables) and keeps the tiles in reset for 16 cycles
+// after the domain reset, the fabric-reset bit and a low power good have all
+// ended. Each tile clock runs while the tiles are in reset and for 8 cycles
+// after release, so the tile's own reset pipeline always clears, and the
+// loader sees the tiles as ready only after that.
+module fic_power_ctrl (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       test_mode,
+    input  wire       fab_pgood,
+
+    input  wire       ctrl_write,
+    input  wire       write_fabric_reset,
+    input  wire       write_clamp,
+    input  wire [7:0] write_clock_enable,
+
+    output reg        fabric_reset,
+    output reg        clamp,
+    output reg  [7:0] clock_enable,
+
+    output wire       clamp_n,
+    output wire       scan_clamp_n,
+    output wire       stream_enable_next,
+    output wire       tile_rst_n,
+    output wire       tiles_ready,
+    output wire [7:0] tile_clock_enable,
+    output reg        in_reset
+);
+
+    wire pgood;
+
+    fic_sync #(
+        .WIDTH (1)
+    ) u_pgood_sync (
+        .clk (clk),
+        .d   (fab_pgood),
+        .q   (pgood)
+    );
+
+    // firmware control
+    // Only the domain reset sets the clamp, so a register port reset alone
+    // leaves the fabric isolated or connected as it was.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fabric_reset <= 1'b1;
+            clamp        <= 1'b1;
+            clock_enable <= 8'h00;
+        end else if (ctrl_write) begin
+            fabric_reset <= write_fabric_reset;
+            clamp        <= write_clamp;
+            clock_enable <= write_clock_enable;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            in_reset <= 1'b1;
+        end else begin
+            in_reset <= 1'b0;
+        end
+    end
+
+    // tile reset hold
+    reg [4:0] hold_count;
+
+    wire reset_request = fabric_reset | ~pgood;
+
+    always @(posedge clk) begin
+        if (!rst_n || reset_request) begin
+            hold_count <= 5'd0;
+        end else if (!hold_count[4]) begin
+            hold_count <= hold_count + 5'd1;
+        end
+    end
+
+    assign tile_rst_n = hold_count[4];
+
+    // clock gates held open after release
+    reg [3:0] open_count;
+
+    always @(posedge clk) begin
+        if (!rst_n || !tile_rst_n) begin
+            open_count <= 4'd0;
+        end else if (!open_count[3]) begin
+            open_count <= open_count + 4'd1;
+        end
+    end
+
+    assign tiles_ready = open_count[3];
+
+    assign tile_clock_enable = clock_enable | {8{~tile_rst_n | ~tiles_ready}};
+
+    // stream in ready for the coming cycle
+    // stream_in ready is a register that must follow the clamp and the tile
+    // reset of the same cycle, so we hand it their next values.
+    wire clamp_next = ~rst_n | (ctrl_write ? write_clamp : clamp);
+    wire release_next = rst_n & ~reset_request & (hold_count[4] | (hold_count[3:0] == 4'd15));
+
+    assign stream_enable_next = ~clamp_next & release_next;
+
+    // clamp enables
+    assign clamp_n = ~clamp;
+
+    assign scan_clamp_n = ~clamp | test_mode;
+
+endmodule

@@ -1,0 +1,103 @@
+// Stream in unit between an edge stream and the N side of a north-row tile.
+// It buffers two words and lets one go only at an edge where the tile's fabric
+// ready is sampled high, then drives it into the tile with valid for exactly
+// that cycle, because the fabric registers its in tracks every cycle. Members
+// of the join group pop only together, and the unit is emptied while the
+// clamp is asserted.
+module fic_stream_in (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire [31:0] stream_data,
+    input  wire        stream_valid,
+    output reg         stream_ready,
+
+    input  wire        clamp,
+    input  wire        enable_next,
+
+    input  wire        fabric_ready,
+    input  wire        group_ready,
+    output wire        can_pop,
+    output reg  [31:0] tile_data,
+    output reg         tile_valid,
+
+    input  wire        join_write,
+    input  wire        write_join,
+    output reg         join_member
+);
+
+    reg [31:0] entry_0;
+    reg [31:0] entry_1;
+    reg        write_pointer;
+    reg        read_pointer;
+    reg [1:0]  count;
+
+    wire push = stream_valid & stream_ready;
+
+    assign can_pop = (count != 2'd0) & fabric_ready;
+
+    wire pop = can_pop & (~join_member | group_ready);
+
+    // buffer
+    always @(posedge clk) begin
+        if (!rst_n || clamp) begin
+            count         <= 2'd0;
+            write_pointer <= 1'b0;
+            read_pointer  <= 1'b0;
+        end else begin
+            count <= count + {1'b0, push} - {1'b0, pop};
+            if (push) begin
+                write_pointer <= ~write_pointer;
+            end
+            if (pop) begin
+                read_pointer <= ~read_pointer;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push && !write_pointer) begin
+            entry_0 <= stream_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push && write_pointer) begin
+            entry_1 <= stream_data;
+        end
+    end
+
+    // edge ready
+    wire full_next = ~clamp & (((count == 2'd2) & ~pop) | ((count == 2'd1) & push & ~pop));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stream_ready <= 1'b0;
+        end else begin
+            stream_ready <= ~full_next & enable_next;
+        end
+    end
+
+    // word into the tile
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tile_valid <= 1'b0;
+            tile_data  <= 32'd0;
+        end else begin
+            tile_valid <= pop;
+            if (pop) begin
+                tile_data <= read_pointer ? entry_1 : entry_0;
+            end
+        end
+    end
+
+    // join group membership
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            join_member <= 1'b0;
+        end else if (join_write) begin
+            join_member <= write_join;
+        end
+    end
+
+endmodule
