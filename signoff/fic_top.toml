@@ -1,0 +1,118 @@
+include = "signoff/fic_top.limits.toml"
+design = "designs/fic_top.json"
+
+[files]
+synth = "build/fic_top/synth.v"
+def = "build/fic_top/final.def"
+gds = "build/fic_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fic_top/func.sdc"]
+
+[[mode]]
+name = "off"
+sdc = ["constraints/fic_top/off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fic_top/shift.sdc"]
+
+# the hardened tile
+[[macro]]
+name = "fic_tile"
+lef = "build/fic_tile/views/fic_tile.lef"
+gds = "build/fic_tile/final.gds"
+lib = { slow = "build/fic_tile/views/fic_tile_ss.lib", typical = "build/fic_tile/views/fic_tile_tt.lib", fast = "build/fic_tile/views/fic_tile_ff.lib" }
+
+# scan ports, at their clock's functional budget and at 30% of the shift period
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "off"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = ["stream_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = ["bus_in", "bus_out"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped after the floorplan and stitched after the first placement"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "bus_rst_n", "reg_rst_n"]
+modes = ["func", "off"]
+reason = "each reset pin passes a two-stage reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n", "bus_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode holds every reset synchronizer's output released, so the pins reach no register but the synchronizers"
+
+# power good
+[[crossing]]
+scheme = "synchroniser"
+from = ["fab_pgood"]
+reason = "outside pin, synchronized into fab_clk by power control and into reg_clk for the status register"
+
+# frame buffer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_fifo.write_gray", "u_frame_fifo.read_gray"]
+reason = "frame buffer pointers in Gray code, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_fifo.write_request", "u_frame_fifo.write_ack", "u_frame_fifo.read_request", "u_frame_fifo.read_ack"]
+reason = "frame buffer reset handshake, each level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_fifo.memory"]
+reason = "the loader reads a frame only once the write pointer step behind it has passed the read side's synchronizer"
+
+# control access
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_bridge.request", "u_ctrl_bridge.ack"]
+reason = "control access request and acknowledge, levels held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_bridge.access_write", "u_ctrl_bridge.access_select", "u_ctrl_bridge.access_high", "u_ctrl_bridge.access_low", "u_ctrl_bridge.read_high", "u_ctrl_bridge.read_low"]
+reason = "access fields held while the request crosses, read data held while the acknowledge crosses"
+
+# status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_ctrl.in_reset", "u_power_ctrl.open_count", "u_loader.busy"]
+reason = "status levels for the register port, read after synchronization"
