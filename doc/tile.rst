@@ -10,8 +10,10 @@ W = 3 everywhere in this document, in the RTL and in the reference model.
 Sizes
 -----
 
-``WORD_TRACKS`` (W) is the number of word tracks per side. It is 4 unless
-stated otherwise, and the RTL accepts 3 to 5.
+``WORD_TRACKS`` (W) is the number of word tracks per side. The RTL
+accepts 3 to 5, and the region is built with W = 5, the value that brings
+the placed tile nearest the planned cell count (see the sizing run
+record). Figures below are given at W = 5 unless stated otherwise.
 
 ======== ================ ============== ===================================
 plane    tracks per side  bits a track   bit of track t in a side's bus
@@ -149,7 +151,7 @@ frame     contents
 34 to 37  LUT tables: frame 34+m holds LUT 2m at [15:0] and LUT 2m+1 at [31:16]
 ========= ================================================================
 
-At W = 4 the map stores 858 bits in 38 frames. Frames follow the sides,
+At W = 5 the map stores 870 bits in 38 frames (858 at W = 4). Frames follow the sides,
 so each frame's registers and clock gate are placed beside the out
 registers that they steer.
 

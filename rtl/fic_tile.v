@@ -4,7 +4,7 @@
 // while the LUTs and packers read in tracks directly. The configuration sits in
 // 38 frames of flops, written through a registered port.
 module fic_tile #(
-    parameter WORD_TRACKS = 4
+    parameter WORD_TRACKS = 5
 ) (
     input  wire                      fab_clk,
     input  wire                      fab_rst_n,

@@ -62,7 +62,7 @@ module fic_top (
 
     // The tile is hardened once with its default word tracks and instantiated
     // without an override, so this value must equal that default.
-    localparam WORD_TRACKS = 4;
+    localparam WORD_TRACKS = 5;
     localparam WORD_BITS = 32 * WORD_TRACKS;
 
     genvar column;

@@ -1,0 +1,99 @@
+# Routing tile: synthesis, floorplan, placement, clock tree, checks and views
+WORD_TRACKS ?= 5
+TILE_BUILD  ?= build/fic_tile
+TILE_FLOW   := flow/fic_tile
+TILE_LOGS   := $(TILE_BUILD)/logs
+TILE_RTL    := rtl/fic_tile.v $(filter-out rtl/fic_tile.v,$(wildcard rtl/fic_tile_*.v)) \
+               rtl/fic_clock_gate.v rtl/fic_reset_sync.v
+TILE_SDC    := constraints/fic_tile/func.sdc
+TILE_SDC_ALL = $(wildcard constraints/fic_tile/*.sdc)
+
+# Every stage of a level reads the session, the kit and the level's settings
+TILE_COMMON  = flow/lib/session.tcl flow/lib/kit.tcl $(TILE_FLOW)/setup.tcl $(TILE_SDC_ALL)
+TILE_SESSION = FLOW_LEVEL_DIR=$(TILE_FLOW) FLOW_RESULTS=$(TILE_BUILD) FLOW_REPORTS=$(TILE_BUILD)/reports \
+               FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(THREADS)
+signature    = scripts/stage_signature.sh
+
+.PHONY: tile-synth tile-floorplan tile-place1 tile-stitch tile-place tile-cts tile-views \
+        ci-tile equivalence-tile early-tile check-floorplan-tile check-floorplan-bad FORCE
+
+tile-synth:     $(TILE_BUILD)/synth.v
+tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
+tile-place1:    $(TILE_BUILD)/3_1_place1.odb
+tile-stitch:    $(TILE_BUILD)/3_2_stitch.odb
+tile-place:     $(TILE_BUILD)/3_3_place.odb
+tile-cts:       $(TILE_BUILD)/4_cts.odb
+
+# synthesis
+$(TILE_BUILD)/synth.sig: FORCE
+	@$(signature) $@ $(TILE_RTL) $(TILE_SDC_ALL) tools/synth.tcl flow/lib/kit.tcl WORD_TRACKS=$(WORD_TRACKS)
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.sig
+	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports
+	$(call synthesize,fic_tile,$(TILE_BUILD),$(TILE_RTL),$(TILE_SDC),WORD_TRACKS=$(WORD_TRACKS)) \
+		> $(TILE_LOGS)/synth.log 2>&1 || { tail -20 $(TILE_LOGS)/synth.log; exit 1; }
+
+# Each layout stage: its signature over the previous database and its scripts
+define tile_stage
+$(TILE_BUILD)/$(1).sig: $(TILE_BUILD)/$(2) FORCE
+	@$$(signature) $$@ $$< $(TILE_COMMON) $(3)
+
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).sig
+	@mkdir -p $(TILE_LOGS)
+	$(TILE_SESSION) $$(call layout,$(firstword $(3))) > $(TILE_LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(TILE_LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call tile_stage,2_floorplan,synth.v,flow/lib/floorplan.tcl $(TILE_FLOW)/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/report.tcl))
+$(eval $(call tile_stage,3_1_place1,2_floorplan.odb,flow/lib/place1.tcl))
+$(eval $(call tile_stage,3_2_stitch,3_1_place1.odb,flow/lib/scan_stitch.tcl))
+$(eval $(call tile_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/report.tcl))
+$(eval $(call tile_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TILE_FLOW)/clock.tcl flow/lib/report.tcl))
+
+# continuous integration
+ci-tile: $(TILE_BUILD)/3_3_place.odb
+	$(TILE_SESSION) $(call layout,flow/lib/ci_checks.tcl) > $(TILE_LOGS)/ci_checks.log 2>&1 \
+		|| { tail -20 $(TILE_LOGS)/ci_checks.log; exit 1; }
+	@tail -8 $(TILE_LOGS)/ci_checks.log
+
+EQUIVALENCE_LIBS = $(shell tclsh flow/lib/kit.tcl ss)
+
+equivalence-tile: $(TILE_BUILD)/3_3_place.odb
+	$(call equivalence,$(TILE_BUILD)/equivalence,fic_tile,$(TILE_RTL),WORD_TRACKS=$(WORD_TRACKS),$(TILE_BUILD)/3_3_place.v,$(TILE_BUILD)/synth_stages,fab_clk,scan_en,scan_out)
+
+early-tile: $(TILE_BUILD)/3_3_place.odb
+	signoff run -j $(THREADS) signoff/fic_tile.toml --early $(TILE_BUILD)/3_3_place.def --out build/signoff-early/fic_tile
+
+check-floorplan-tile: $(TILE_BUILD)/3_3_place.odb
+	$(TILE_SESSION) openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# The check must refuse a small tile whose pins and chains break the rules,
+# and refuse it for those faults, not for a crash.
+TILE_BAD_LOG = $(TILE_LOGS)/check_floorplan_bad.log
+check-floorplan-bad:
+	@mkdir -p $(TILE_LOGS)
+	@! FLOW_LEVEL_DIR=$(TILE_FLOW) FLOOR_DEF=tests/cases/bad_floorplan.def \
+		FLOOR_SETTINGS=tests/cases/bad_floorplan_settings.tcl openroad -threads 1 -exit \
+		scripts/check_floorplan.tcl > $(TILE_BAD_LOG) 2>&1 || { echo "the floorplan check passed a bad tile"; exit 1; }
+	@grep "^FAIL" $(TILE_BAD_LOG)
+	@grep -q "^floorplan check: [0-9]* faults" $(TILE_BAD_LOG) || { echo "the floorplan check did not run to its end"; exit 1; }
+	@echo "the floorplan check refused the bad tile"
+
+# abstract and timing views, one corner a session
+TILE_VIEWS = $(TILE_BUILD)/views
+tile-views: $(TILE_VIEWS)/fic_tile.lef $(TILE_VIEWS)/fic_tile_ss.lib $(TILE_VIEWS)/fic_tile_tt.lib $(TILE_VIEWS)/fic_tile_ff.lib
+
+$(TILE_VIEWS)/fic_tile.lef: $(TILE_VIEWS)/fic_tile_ss.lib
+
+# The views are timed without a driving cell on the clock port, which would
+# be counted into every arc.
+$(TILE_VIEWS)/sdc/func.sdc: $(TILE_SDC_ALL)
+	@mkdir -p $(@D)
+	for file in $^; do grep -v '^ *set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
+$(TILE_VIEWS)/fic_tile_%.lib: $(TILE_BUILD)/4_cts.odb $(TILE_VIEWS)/sdc/func.sdc flow/lib/views.tcl
+	$(TILE_SESSION) FLOW_SDC=$(TILE_VIEWS)/sdc/func.sdc VIEW_CORNER=$* \
+		$(call layout,flow/lib/views.tcl) > $(TILE_LOGS)/views_$*.log 2>&1 \
+		|| { tail -20 $(TILE_LOGS)/views_$*.log; exit 1; }
+
+FORCE:

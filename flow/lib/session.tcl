@@ -1,0 +1,84 @@
+# Session set-up shared by every layout stage
+set flow(lib)     [file dirname [file normalize [info script]]]
+set flow(level)   $::env(FLOW_LEVEL_DIR)
+set flow(results) $::env(FLOW_RESULTS)
+set flow(reports) $::env(FLOW_REPORTS)
+set flow(sdc)     $::env(FLOW_SDC)
+
+source $flow(lib)/kit.tcl
+source $flow(level)/setup.tcl
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $flow(reports)
+
+# Liberty of one corner, or of several as named corners
+proc load_liberty {corners} {
+    if {[llength $corners] == 1} {
+        foreach lib [kit_liberty $corners] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [kit_liberty $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# A constraint whose query matches nothing is an error here, so the flow
+# never runs on a silently dropped exception or delay.
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query strict_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [strict_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                error "constraint matches nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename $query {}
+        rename strict_$query $query
+    }
+    if {$failed} {
+        error "reading $sdc: $message"
+    }
+}
+
+proc load_timing {} {
+    global kit flow
+    read_constraints $flow(sdc)
+    source $kit(rc_file)
+    set_dont_use $kit(dont_use)
+}
+
+proc load_netlist {netlist corners} {
+    global design kit
+    read_lef $kit(tech_lef)
+    foreach lef $kit(cell_lefs) {
+        read_lef $lef
+    }
+    load_liberty $corners
+    read_verilog $netlist
+    link_design $design
+    load_timing
+}
+
+proc load_stage {stage corners} {
+    global flow
+    load_liberty $corners
+    read_db $flow(results)/$stage.odb
+    load_timing
+}
+
+proc save_stage {stage} {
+    global flow
+    write_db $flow(results)/$stage.odb
+    write_def $flow(results)/$stage.def
+    write_verilog $flow(results)/$stage.v
+}

@@ -1,0 +1,10 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+fic_tile_sizing_w3,2026-12-23,53ba310-dirty,fic_tile,cts,18.8,0.0,7.9,,,1517.8,10009,WORD_TRACKS 3 on the 79.032 x 69.000 um start outline; hold at SS only
+fic_tile_sizing_w4,2026-12-23,53ba310-dirty,fic_tile,cts,14.2,0.0,3.9,,,1703.2,11213,WORD_TRACKS 4 on the 79.032 x 69.000 um start outline; hold at SS only
+fic_tile_sizing_w5,2026-12-23,53ba310-dirty,fic_tile,cts,19.2,0.0,6.4,,,1913.7,12700,WORD_TRACKS 5 on the 79.032 x 69.000 um start outline; hold at SS only
+fic_tile_trial_placement,2026-12-23,53ba310-dirty,fic_tile,place,31.7,0.0,,,,1684.5,11081,64.968 x 54.936 um; ideal clock; utilization 51.5%; SLVT 24.1%; hop +71.2 ps
+fic_tile_trial_placement,2026-12-23,53ba310-dirty,fic_tile,cts,18.0,0.0,7.9,,,1727.1,11490,64.968 x 54.936 um; hold at SS and FF; utilization 52.8%; SLVT 20.7%; hop +37.4 ps
+fic_top_trial_placement,2026-12-23,81f6dbe-dirty,fic_top,place,73.5,0.0,,,,2994.8,19316,294.678 x 146.880 um on the tile's 64.968 x 54.936 um views; ideal clocks
+fic_top_trial_placement,2026-12-23,81f6dbe-dirty,fic_top,cts,1.1,0.0,8.1,0,,3078.7,19969,hold at SS and FF; tile clock pins within 12 ps; overflow from a trial global route
+fic_tile_w5_outline,2026-12-23,HEAD,fic_tile,place,35.6,0.0,,,,1868.2,12389,68.424 x 58.440 um; ideal clock; utilization 50.7%; SLVT 25.7%; hop +51.7 ps
+fic_tile_w5_outline,2026-12-23,HEAD,fic_tile,cts,18.2,0.0,8.0,,,1927.9,12986,68.424 x 58.440 um; hold at SS and FF; utilization 52.3%; SLVT 24.6%; hop +34.4 ps
