@@ -2,8 +2,9 @@
 THREADS := 4
 
 # synthesis of a level by tools/synth.tcl
-# $(1) top, $(2) results folder, $(3) RTL files, $(4) SDC, $(5) parameters as NAME=VALUE
-synthesize = DESIGN=$(1) RESULTS=$(2) THREADS=$(THREADS) RTL_FILES="$(3)" SYNTH_SDC=$(4) \
+# $(1) top, $(2) results folder, $(3) RTL files, $(4) SDC, $(5) parameters as NAME=VALUE,
+# $(6) hard macros, read as black boxes
+synthesize = DESIGN=$(1) RESULTS=$(2) THREADS=$(THREADS) RTL_FILES="$(addprefix -blackbox ,$(6)) $(3)" SYNTH_SDC=$(4) \
 	SYNTH_PARAMETERS="$(5)" SDC_READ_DIR=/opt/signoff gatesyn tools/synth.tcl
 
 # one layout stage, a Tcl script in a session of its own
