@@ -5,6 +5,12 @@ include tools/tools.mk
 include flow/fic_tile/tile.mk
 -include flow/fic_top/top.mk
 include scripts/checks.mk
+include flow/signoff.mk
 
 .PHONY: ci
-ci: ci-tile equivalence-tile early-tile check-floorplan-tile check-floorplan-bad
+CI_TARGETS = function-tile function-top ci-tile equivalence-tile early-tile \
+	check-floorplan-tile check-floorplan-bad check-scan-tile check-scan-tile-bad \
+	check-reset-x-tile check-reset-x-tile-bad
+
+ci:
+	@scripts/ci.sh $(CI_TARGETS)

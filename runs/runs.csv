@@ -8,3 +8,5 @@ fic_top_trial_placement,2026-12-23,81f6dbe-dirty,fic_top,place,73.5,0.0,,,,2994.
 fic_top_trial_placement,2026-12-23,81f6dbe-dirty,fic_top,cts,1.1,0.0,8.1,0,,3078.7,19969,hold at SS and FF; tile clock pins within 12 ps; overflow from a trial global route
 fic_tile_w5_outline,2026-12-23,HEAD,fic_tile,place,35.6,0.0,,,,1868.2,12389,68.424 x 58.440 um; ideal clock; utilization 50.7%; SLVT 25.7%; hop +51.7 ps
 fic_tile_w5_outline,2026-12-23,HEAD,fic_tile,cts,18.2,0.0,8.0,,,1927.9,12986,68.424 x 58.440 um; hold at SS and FF; utilization 52.3%; SLVT 24.6%; hop +34.4 ps
+fic_top_trial_placement_w5,2026-12-23,8b51fc4-dirty,fic_top,place,82.5,0.0,,,,3020.5,19506,308.502 x 153.900 um on the tile's 68.424 x 58.440 um views; ideal clocks
+fic_top_trial_placement_w5,2026-12-23,8b51fc4-dirty,fic_top,cts,23.7,0.0,8.3,0,,3050.1,20026,hold at SS and FF; tile clock pins within 3 ps; overflow from a trial global route

@@ -15,8 +15,9 @@ set kit(tap_cell)  TAPCELL_ASAP7_75t_L
 set kit(tie_cells) {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
 set kit(buffer)    {BUFx2_ASAP7_75t_L A Y}
 
-# Liberty by corner (ss, tt, ff) for LVT and SLVT. The clock gate wrapper
-# instantiates the RVT gate, so the RVT sequential file is read for it alone.
+# Liberty by corner (ss, tt, ff) for LVT and SLVT. The clock gate and clamp
+# wrappers instantiate RVT cells, so the RVT sequential and simple files are
+# read for them alone.
 proc kit_liberty {corner} {
     global kit
     set tag [dict get {ss SS tt TT ff FF} $corner]
@@ -29,7 +30,8 @@ proc kit_liberty {corner} {
             $kit(libdir)/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
             $kit(libdir)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    lappend files $kit(libdir)/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+    lappend files $kit(libdir)/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib \
+        $kit(libdir)/asap7sc7p5t_SIMPLE_RVT_${tag}_nldm_211120.lib.gz
     return $files
 }
 

@@ -10,7 +10,7 @@ set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regsub $pattern [$master getName] $replacement twin]} {
-        if {[$master isSequential] && ![string match $kit(clock_gates) [$master getName]]} {
+        if {[$master isSequential] && ![$master isBlock] && ![string match $kit(clock_gates) [$master getName]]} {
             lappend plain "[$inst getName] ([$master getName])"
         }
         continue

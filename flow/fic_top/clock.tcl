@@ -1,0 +1,61 @@
+# Interconnect region top: clock roots on the floorplan, then the trees below them
+# Clock wires are estimated on M5, whose resistance is a third of the kit's
+# default clock figure, or the trees are built far too deep.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Spine between the two tile rows
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R180"} {
+            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+        } else {
+            set spine_top [expr {min($spine_top, [$box yMin])}]
+        }
+    }
+}
+set spine_centre [list [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}] \
+    [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]]
+
+# Centre of a clock's registers
+proc sink_centre {clock} {
+    set x 0.0
+    set y 0.0
+    set cells [all_registers -clock $clock -cells]
+    foreach cell $cells {
+        set box [[$::block findInst [get_full_name $cell]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $cells]
+    return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
+}
+
+# Roots: fab_clk rises from its pin in the middle channel to the spine's centre, bus_clk runs
+# along the spine from its centre to the two stages, and reg_clk goes to the register port
+set roots [list \
+    fab_clk $spine_centre \
+    bus_clk $spine_centre \
+    reg_clk [sink_centre reg_clk]]
+set root_nets {}
+set root_cells {}
+foreach {clock location} $roots {
+    set port_net [[$block findBTerm $clock] getNet]
+    set root [insert_buffer -buffer_cell $clock_root_buffer -net [$port_net getName] \
+        -location $location -buffer_name ${clock}_root -net_name ${clock}_root]
+    lappend root_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]]
+    lappend root_cells [get_full_name $root]
+    puts [format "Clock root %s at (%.1f, %.1f) um" $clock {*}$location]
+}
+detailed_placement
+foreach name $root_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew

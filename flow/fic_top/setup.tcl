@@ -1,0 +1,55 @@
+# Interconnect region top settings
+set design fic_top
+
+# The tile is a hard macro: its abstract joins the cell LEFs and its timing
+# view each corner's Liberty.
+set tile_views [file normalize $::env(FLOW_TILE_VIEWS)]
+lappend kit(cell_lefs) $tile_views/fic_tile.lef
+rename kit_liberty kit_cell_liberty
+proc kit_liberty {corner} {
+    global tile_views
+    return [concat [kit_cell_liberty $corner] [list $tile_views/fic_tile_$corner.lib]]
+}
+
+# floorplan
+# The first outline is the plan's; the floorplan script sizes the die from
+# the tile's abstract and these sizes of the always-on areas.
+set die_width   350.0
+set die_height  175.0
+set core_margin 0.0
+set side_margin 2.0
+set channel_width 10.0
+set spine_height 25.0
+set strip_height 10.0
+set row_halo 0.54
+set tap_distance 25
+
+# power grid and bumps
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# routing: M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set top_layer     M7
+
+# scan: the top's own chains, each in one clock domain, by scan port bit
+set scan_chain_ports {
+    fab_clk {32 33 34 35 36}
+    bus_clk {37}
+    reg_clk {38 39}
+}
+set scan_enable_fanout 64
+
+# placement
+set place_density 0.60
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+
+# Hold is repaired with margin at both corners, as in the tile, because flat
+# timing reads hold across the tile boundary a few picoseconds worse
+set hold_margin 8
