@@ -61,9 +61,10 @@ edge, so all out tracks read zero until a kernel is loaded. The config
 port's entry registers are cleared too, so no frame written during reset
 is applied.
 
-A fabric reset takes effect on the out tracks at the third rising edge
-after ``fab_rst_n`` is sampled low, and ends there at the third edge
-after it is sampled high. The top holds the tile reset for at least 16
+The out tracks are cleared at the second rising edge after the edge that
+samples ``fab_rst_n`` low, and take their selected sources again from the
+second edge after the edge that samples it high. A pulse shorter than the
+pipeline gives an internal reset of the same number of cycles. The top holds the tile reset for at least 16
 cycles and keeps the tile clock running for 8 cycles after release.
 
 Configuration port
