@@ -1,13 +1,14 @@
 # Sign-off runs, each into a folder of its own
 SIGNOFF_OUT ?= build/signoff-runs
 
-.PHONY: function-tile function-top signoff-tile signoff-top
+.PHONY: function-tile function-top
 
-# bench, design and lock on the RTL; mutants join once the benches pass
-FUNCTION_CHECKS ?= lock,design,bench
+# lock, design, bench, coverage and mutants on the RTL
+TILE_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+TOP_FUNCTION_CHECKS  ?= lock,design,bench
 
 function-tile:
-	signoff run signoff/fic_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_tile
+	signoff run -j $(THREADS) signoff/fic_tile.toml --only $(TILE_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_tile
 
 function-top:
-	signoff run signoff/fic_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_top
+	signoff run -j $(THREADS) signoff/fic_top.toml --only $(TOP_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_top
