@@ -6,6 +6,7 @@ include flow/fic_tile/tile.mk
 -include flow/fic_top/top.mk
 include scripts/checks.mk
 include flow/signoff.mk
+include scripts/signoff_checks.mk
 
 .PHONY: ci
 CI_TARGETS = function-tile function-top ci-tile equivalence-tile early-tile \
