@@ -9,7 +9,7 @@ include flow/signoff.mk
 include scripts/signoff_checks.mk
 
 .PHONY: ci
-CI_TARGETS = function-tile function-top ci-tile equivalence-tile early-tile \
+CI_TARGETS = function-tile function-top ci-tile equivalence-tile early-tile early-top-synth \
 	check-floorplan-tile check-floorplan-bad check-scan-tile check-scan-tile-bad \
 	check-reset-x-tile check-reset-x-tile-bad
 
