@@ -108,7 +108,9 @@ returns 0. ``reg_rst_n`` alone never changes them.
 
 STATUS bits from the fab_clk domain pass two-stage synchronizers and lag
 by up to three ``reg_clk`` cycles. A read of an address that this table
-does not name returns 0, and a write there is ignored; both complete.
+does not name, of a FRAME address, or of a bit that the table does not
+name returns 0, and a write there is ignored; every such access
+completes.
 
 Frames
 ------
@@ -217,9 +219,12 @@ with ``stream_out{k}_valid`` = 1 while the unit is not empty; a word
 pushed into an empty unit is offered from the cycle after its push. Words
 already in the unit stay deliverable while the clamp is 1.
 
-A stream runs at one word a cycle when the kernel's round trip (fabric
-ready out of the tile to the next valid word back in) is at most 14
-cycles, with THRESH k set to that round trip.
+A stream runs at one word a cycle when the kernel's round trip is at most
+14 cycles, with THRESH k set to that round trip. The round trip counts the
+words that can still reach the out unit after its ready toward the fabric
+falls: with h registered hops from the out unit's ready to the in unit and
+h hops back, it is 2h + 1. A kernel with a longer round trip loses no word
+with THRESH k set to it, but runs below one word a cycle.
 
 Tile array
 ----------
