@@ -5,7 +5,7 @@ SIGNOFF_OUT ?= build/signoff-runs
 
 # lock, design, bench, coverage and mutants on the RTL
 TILE_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-TOP_FUNCTION_CHECKS  ?= lock,design,bench
+TOP_FUNCTION_CHECKS  ?= lock,design,bench,coverage,mutants
 
 function-tile:
 	signoff run -j $(THREADS) signoff/fic_tile.toml --only $(TILE_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_tile
