@@ -469,7 +469,8 @@ def plain_name(name):
 
 
 def compare_report(path, chains, listed):
-    """Compare with the flow's chain report, one line a chain: 'chain C: N flops, FIRST to LAST, ...'.
+    """Compare with the flow's chain report, one line a chain: 'chain C: N flops, FIRST to LAST, ...'
+    at the tile, or 'scan_in[C]: N flops on CLOCK, FIRST to LAST' at the top.
 
     Only the chains in `listed` are expected in the report, since a level's
     report leaves out the chains of the partitions inside it.
@@ -479,7 +480,8 @@ def compare_report(path, chains, listed):
     for line in Path(path).read_text().splitlines():
         if not line.strip():
             continue
-        match = re.match(r"chain (\d+): (\d+) flops, (\S+) to (\S+),", line)
+        match = (re.match(r"chain (\d+): (\d+) flops, (\S+) to (\S+),", line)
+                 or re.match(r"scan_in\[(\d+)\]: (\d+) flops on \S+, (\S+) to (\S+)$", line))
         if not match:
             errors.append(f"chain report: line not understood: {line}")
             continue
