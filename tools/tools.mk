@@ -22,3 +22,10 @@ define equivalence
 	tools/eqcheck_job.sh $(2) $(7) $(8) $(THREADS) $(EQUIVALENCE_LIBS) > $(1)/job.yaml
 	cd $$(realpath $(1)) && eqcheck --config job.yaml
 endef
+
+# every tool that the flow, the checks and sign-off call
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck signoff openroad klayout verilator; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
