@@ -1,5 +1,6 @@
 # Arnhemite-FIC build: tools, then one include per level
 export FLOW_HOME ?= /opt/orfs/flow
+.DEFAULT_GOAL := ci
 
 include tools/tools.mk
 include flow/fic_tile/tile.mk
