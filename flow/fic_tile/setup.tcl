@@ -22,7 +22,10 @@ set service_pins {scan_in[*] scan_out[*] cfg_we cfg_addr[*] fab_rst_n fab_clk te
 # power grid
 set supply_net VDD
 set ground_net VSS
-set grid(M5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# M5 straps stand every 2.7 um, twice the platform's density, so that the
+# M1 and M2 rails under the rows of input buffers along the N and S edges
+# keep the static drop within the tile's share.
+set grid(M5) {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set grid(M6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # routing
@@ -55,3 +58,22 @@ set hop_inputs {*_word_in[*]}
 # targets held by the floorplan check
 set target_utilization 0.52
 set utilization_tolerance 0.03
+
+# global and detailed routing
+# M2 carries the rails' followpins and most pin access, so it gives up half
+# its global capacity. The pin layers M4 and M5 are shared with the edge
+# escapes of about 2,100 ports.
+set route_adjustment {M2 0.5 M3 0.3 M4-M6 0.2}
+
+# Every output drives a link of up to 25 um across the spine into the
+# neighbour's input buffer. The flow's own limit sizes the drivers for it.
+set output_slew_limit 40
+
+# fill
+# Each threshold flavour has its own implant, so each gets its own fillers.
+# Decap cells are left out, because placed after routing they can break
+# spacing to the wires.
+set fill_cells {}
+foreach suffix {L SL R} {
+    lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}

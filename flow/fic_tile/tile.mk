@@ -11,10 +11,10 @@ TILE_SDC_ALL = $(wildcard constraints/fic_tile/*.sdc)
 # Every stage of a level reads the session, the kit and the level's settings
 TILE_COMMON  = flow/lib/session.tcl flow/lib/kit.tcl $(TILE_FLOW)/setup.tcl $(TILE_SDC_ALL)
 TILE_SESSION = FLOW_LEVEL_DIR=$(TILE_FLOW) FLOW_RESULTS=$(TILE_BUILD) FLOW_REPORTS=$(TILE_BUILD)/reports \
-               FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(THREADS)
+               FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks
 signature    = scripts/stage_signature.sh
 
-.PHONY: tile-synth tile-floorplan tile-place1 tile-stitch tile-place tile-cts tile-views \
+.PHONY: tile-synth tile-floorplan tile-place1 tile-stitch tile-place tile-cts tile-route tile-finish tile-gds tile-picture tile-views tile-signoff \
         ci-tile equivalence-tile early-tile check-floorplan-tile check-floorplan-bad FORCE
 
 tile-synth:     $(TILE_BUILD)/synth.v
@@ -23,6 +23,7 @@ tile-place1:    $(TILE_BUILD)/3_1_place1.odb
 tile-stitch:    $(TILE_BUILD)/3_2_stitch.odb
 tile-place:     $(TILE_BUILD)/3_3_place.odb
 tile-cts:       $(TILE_BUILD)/4_cts.odb
+tile-route:     $(TILE_BUILD)/5_2_route.odb
 
 # synthesis
 $(TILE_BUILD)/synth.sig: FORCE
@@ -49,6 +50,7 @@ $(eval $(call tile_stage,3_1_place1,2_floorplan.odb,flow/lib/place1.tcl))
 $(eval $(call tile_stage,3_2_stitch,3_1_place1.odb,flow/lib/scan_stitch.tcl))
 $(eval $(call tile_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/report.tcl))
 $(eval $(call tile_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TILE_FLOW)/clock.tcl flow/lib/report.tcl))
+$(eval $(call tile_stage,5_2_route,4_cts.odb,flow/lib/route.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl tools/hooks/route_repair.tcl))
 
 # continuous integration
 ci-tile: $(TILE_BUILD)/3_3_place.odb
@@ -79,21 +81,57 @@ check-floorplan-bad:
 	@grep -q "^floorplan check: [0-9]* faults" $(TILE_BAD_LOG) || { echo "the floorplan check did not run to its end"; exit 1; }
 	@echo "the floorplan check refused the bad tile"
 
-# abstract and timing views, one corner a session
+# final database, netlist, parasitics and GDS
+$(TILE_BUILD)/final.sig: $(TILE_BUILD)/5_2_route.odb FORCE
+	@$(signature) $@ $< $(TILE_COMMON) flow/lib/finish.tcl flow/lib/report.tcl
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.sig
+	$(TILE_SESSION) $(call layout,flow/lib/finish.tcl) > $(TILE_LOGS)/6_finish.log 2>&1 \
+		|| { tail -20 $(TILE_LOGS)/6_finish.log; exit 1; }
+
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/spef/fic_tile.spef: $(TILE_BUILD)/final.odb
+
+KIT_DIR   = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS   = $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/lib/gds_merge.py
+	klayout -zz -r flow/lib/gds_merge.py -rd design=fic_tile -rd source=$< -rd out=$@ \
+		-rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
+		> $(TILE_LOGS)/6_gds.log 2>&1 || { tail -20 $(TILE_LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(TILE_LOGS)/6_gds.log
+
+doc/images/fic_tile.png: $(TILE_BUILD)/final.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(TILE_BUILD)/fic_tile.png PICTURE_WIDTH=480 \
+		openroad -exit flow/lib/picture.tcl > $(TILE_LOGS)/6_picture.log 2>&1 \
+		|| { tail -20 $(TILE_LOGS)/6_picture.log; exit 1; }
+	cp $(TILE_BUILD)/fic_tile.png $@
+
+tile-finish: $(TILE_BUILD)/final.odb
+tile-gds: $(TILE_BUILD)/final.gds
+tile-picture: doc/images/fic_tile.png
+
+# abstract and timing views of the routed, extracted tile, one corner a session
 TILE_VIEWS = $(TILE_BUILD)/views
 tile-views: $(TILE_VIEWS)/fic_tile.lef $(TILE_VIEWS)/fic_tile_ss.lib $(TILE_VIEWS)/fic_tile_tt.lib $(TILE_VIEWS)/fic_tile_ff.lib
 
 $(TILE_VIEWS)/fic_tile.lef: $(TILE_VIEWS)/fic_tile_ss.lib
 
 # The views are timed without a driving cell on the clock port, which would
-# be counted into every arc.
+# be counted into every arc, and without derates, which the top applies to
+# the arcs again.
 $(TILE_VIEWS)/sdc/func.sdc: $(TILE_SDC_ALL)
 	@mkdir -p $(@D)
-	for file in $^; do grep -v '^ *set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+	for file in $^; do grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $$file > $(@D)/$$(basename $$file); done
 
-$(TILE_VIEWS)/fic_tile_%.lib: $(TILE_BUILD)/4_cts.odb $(TILE_VIEWS)/sdc/func.sdc flow/lib/views.tcl
+$(TILE_VIEWS)/fic_tile_%.lib: $(TILE_BUILD)/final.odb $(TILE_VIEWS)/sdc/func.sdc flow/lib/views.tcl
 	$(TILE_SESSION) FLOW_SDC=$(TILE_VIEWS)/sdc/func.sdc VIEW_CORNER=$* \
 		$(call layout,flow/lib/views.tcl) > $(TILE_LOGS)/views_$*.log 2>&1 \
 		|| { tail -20 $(TILE_LOGS)/views_$*.log; exit 1; }
+
+# whole sign-off, one at a time on the machine
+tile-signoff: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def
+	signoff run -j $(THREADS) signoff/fic_tile.toml --out build/signoff/fic_tile
 
 FORCE:

@@ -1,0 +1,19 @@
+name,figure,value
+fic_tile,bench_cycles,20070
+fic_tile,bench_tile_control_bits_per_cycle,128
+fic_tile,bench_tile_nibbles_per_cycle,32
+fic_tile,bench_tile_words_per_cycle,20
+fic_tile,bench_workload_end_ns,18243.6
+fic_tile,bench_workload_start_ns,63.63
+fic_tile,cell_area_um2,2127.95
+fic_tile,core_area_um2,3721.05
+fic_tile,die_area_um2,3998.7
+fic_tile,excepted_endpoints,0
+fic_tile,exceptions,4
+fic_tile,hold_slack_ns,0.008895
+fic_tile,period_ns,0.909
+fic_tile,power_mw,10.8778
+fic_tile,setup_slack_ns,0.022516
+fic_tile,synth_cells,11711
+fic_tile,timed_endpoints,13656
+fic_tile,wire_length_um,138121
