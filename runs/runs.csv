@@ -10,3 +10,11 @@ fic_tile_w5_outline,2026-12-23,HEAD,fic_tile,place,35.6,0.0,,,,1868.2,12389,68.4
 fic_tile_w5_outline,2026-12-23,HEAD,fic_tile,cts,18.2,0.0,8.0,,,1927.9,12986,68.424 x 58.440 um; hold at SS and FF; utilization 52.3%; SLVT 24.6%; hop +34.4 ps
 fic_top_trial_placement_w5,2026-12-23,8b51fc4-dirty,fic_top,place,82.5,0.0,,,,3020.5,19506,308.502 x 153.900 um on the tile's 68.424 x 58.440 um views; ideal clocks
 fic_top_trial_placement_w5,2026-12-23,8b51fc4-dirty,fic_top,cts,23.7,0.0,8.3,0,,3050.1,20026,hold at SS and FF; tile clock pins within 3 ps; overflow from a trial global route
+fic_tile_route,2026-12-23,f3b4824-dirty,fic_tile,global_route,8.2,0.0,7.1,0,,2118.8,14964,port buffers on all inputs and 40 ps output slew; 63 tracks over the adjusted capacity on 61 gcell edges and none over real tracks; SS and FF
+fic_tile_route,2026-12-23,f3b4824-dirty,fic_tile,route,8.9,0.0,8.9,0,0,2135.5,15252,136495 um of wire and 205815 vias on M2 to M6; utilization 57.9%; SLVT 18.2%; hop +17.1 ps
+fic_tile_route,2026-12-23,f3b4824-dirty,fic_tile,final,8.9,0.0,8.9,0,0,2135.5,15252,flow extraction at SS TT FF: setup +8.9 +48.6 +70.7 ps and hold +23.6 +14.5 +8.9 ps
+fic_tile_signoff,2026-12-23,f3b4824-dirty,fic_tile,signoff,23.8,0.0,8.8,0,0,2135.5,15252,SIGNOFF FAIL: gatesim power and ir on the bench's scan_out compare of the final netlist; every layout check passed
+fic_tile_route_grid,2026-12-23,f3b4824-dirty,fic_tile,global_route,10.4,0.0,7.5,0,,2109.5,14913,M5 straps every 2.7 um; 603 tracks over the adjusted capacity on 592 gcell edges and none over real tracks; SLVT 29.2% before repair
+fic_tile_route_grid,2026-12-23,f3b4824-dirty,fic_tile,route,11.0,0.0,9.1,0,0,2128.0,15216,138121 um of wire and 211642 vias; utilization 57.7%; SLVT 23.1%; drop estimate 0.30% on VDD (0.64% with M5 every 5.4 um)
+fic_top_route,2026-12-23,58d4abb-dirty,fic_top,global_route,79.2,0.0,8.4,0,,3143.7,21208,316.386 x 157.140 um on the tile's final views; straight tile links wired before the route; 0 of 4480 jog; SS and FF
+fic_top_route,2026-12-23,58d4abb-dirty,fic_top,route,87.6,0.0,8.7,0,0,3143.7,21208,276085 um of wire and 199420 vias; 0 of 4480 straight links jog; tile clock pins within 6.8 ps; setup at SS and hold at FF on extracted wires

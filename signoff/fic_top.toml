@@ -24,9 +24,6 @@ sdc = ["constraints/fic_top/shift.sdc"]
 [power]
 mode = "func"
 corner = "TT"
-# The tile's own run has no workload power yet. Until it has, each tile counts with the power of
-# its routed database at TT with every net toggling every other cycle.
-macro_mw.fic_tile = 18.5
 sources.VDD_AON = [["M9", 58.193, 66.948], ["M9", 58.193, 70.948], ["M9", 58.193, 74.948], ["M9", 58.193, 78.948], ["M9", 158.193, 66.948], ["M9", 158.193, 70.948], ["M9", 158.193, 74.948], ["M9", 158.193, 78.948], ["M9", 258.193, 66.948], ["M9", 258.193, 70.948], ["M9", 258.193, 74.948], ["M9", 258.193, 78.948]]
 sources.VDD_FAB = [["M9", 1.943, 16.948], ["M9", 1.943, 20.948], ["M9", 1.943, 24.948], ["M9", 1.943, 28.948], ["M9", 14.443, 16.948], ["M9", 14.443, 20.948], ["M9", 14.443, 24.948], ["M9", 14.443, 28.948], ["M9", 1.943, 116.948], ["M9", 1.943, 120.948], ["M9", 1.943, 124.948], ["M9", 1.943, 128.948], ["M9", 14.443, 116.948], ["M9", 14.443, 120.948], ["M9", 14.443, 124.948], ["M9", 14.443, 128.948], ["M9", 101.943, 16.948], ["M9", 101.943, 20.948], ["M9", 101.943, 24.948], ["M9", 101.943, 28.948], ["M9", 114.443, 16.948], ["M9", 114.443, 20.948], ["M9", 114.443, 24.948], ["M9", 114.443, 28.948], ["M9", 101.943, 116.948], ["M9", 101.943, 120.948], ["M9", 101.943, 124.948], ["M9", 101.943, 128.948], ["M9", 114.443, 116.948], ["M9", 114.443, 120.948], ["M9", 114.443, 124.948], ["M9", 114.443, 128.948], ["M9", 201.943, 16.948], ["M9", 201.943, 20.948], ["M9", 201.943, 24.948], ["M9", 201.943, 28.948], ["M9", 214.443, 16.948], ["M9", 214.443, 20.948], ["M9", 214.443, 24.948], ["M9", 214.443, 28.948], ["M9", 201.943, 116.948], ["M9", 201.943, 120.948], ["M9", 201.943, 124.948], ["M9", 201.943, 128.948], ["M9", 214.443, 116.948], ["M9", 214.443, 120.948], ["M9", 214.443, 124.948], ["M9", 214.443, 128.948], ["M9", 301.943, 16.948], ["M9", 301.943, 20.948], ["M9", 301.943, 24.948], ["M9", 301.943, 28.948], ["M9", 314.443, 16.948], ["M9", 314.443, 20.948], ["M9", 314.443, 24.948], ["M9", 314.443, 28.948], ["M9", 301.943, 116.948], ["M9", 301.943, 120.948], ["M9", 301.943, 124.948], ["M9", 301.943, 128.948], ["M9", 314.443, 116.948], ["M9", 314.443, 120.948], ["M9", 314.443, 124.948], ["M9", 314.443, 128.948]]
 sources.VSS = [["M9", 5.068, 66.948], ["M9", 5.068, 70.948], ["M9", 5.068, 74.948], ["M9", 5.068, 78.948], ["M9", 11.318, 66.948], ["M9", 11.318, 70.948], ["M9", 11.318, 74.948], ["M9", 11.318, 78.948], ["M9", 55.068, 16.948], ["M9", 55.068, 20.948], ["M9", 55.068, 24.948], ["M9", 55.068, 28.948], ["M9", 61.318, 16.948], ["M9", 61.318, 20.948], ["M9", 61.318, 24.948], ["M9", 61.318, 28.948], ["M9", 55.068, 116.948], ["M9", 55.068, 120.948], ["M9", 55.068, 124.948], ["M9", 55.068, 128.948], ["M9", 61.318, 116.948], ["M9", 61.318, 120.948], ["M9", 61.318, 124.948], ["M9", 61.318, 128.948], ["M9", 105.068, 66.948], ["M9", 105.068, 70.948], ["M9", 105.068, 74.948], ["M9", 105.068, 78.948], ["M9", 111.318, 66.948], ["M9", 111.318, 70.948], ["M9", 111.318, 74.948], ["M9", 111.318, 78.948], ["M9", 155.068, 16.948], ["M9", 155.068, 20.948], ["M9", 155.068, 24.948], ["M9", 155.068, 28.948], ["M9", 161.318, 16.948], ["M9", 161.318, 20.948], ["M9", 161.318, 24.948], ["M9", 161.318, 28.948], ["M9", 155.068, 116.948], ["M9", 155.068, 120.948], ["M9", 155.068, 124.948], ["M9", 155.068, 128.948], ["M9", 161.318, 116.948], ["M9", 161.318, 120.948], ["M9", 161.318, 124.948], ["M9", 161.318, 128.948], ["M9", 205.068, 66.948], ["M9", 205.068, 70.948], ["M9", 205.068, 74.948], ["M9", 205.068, 78.948], ["M9", 211.318, 66.948], ["M9", 211.318, 70.948], ["M9", 211.318, 74.948], ["M9", 211.318, 78.948], ["M9", 255.068, 16.948], ["M9", 255.068, 20.948], ["M9", 255.068, 24.948], ["M9", 255.068, 28.948], ["M9", 261.318, 16.948], ["M9", 261.318, 20.948], ["M9", 261.318, 24.948], ["M9", 261.318, 28.948], ["M9", 255.068, 116.948], ["M9", 255.068, 120.948], ["M9", 255.068, 124.948], ["M9", 255.068, 128.948], ["M9", 261.318, 116.948], ["M9", 261.318, 120.948], ["M9", 261.318, 124.948], ["M9", 261.318, 128.948], ["M9", 305.068, 66.948], ["M9", 305.068, 70.948], ["M9", 305.068, 74.948], ["M9", 305.068, 78.948], ["M9", 311.318, 66.948], ["M9", 311.318, 70.948], ["M9", 311.318, 74.948], ["M9", 311.318, 78.948]]

@@ -40,10 +40,12 @@ proc bump_sites {} {
     return $sites
 }
 
-# Feed points on every M9 strap of the bump's net under its pad
+# Feed points on every M9 strap of the bump's net under its pad, spread along the strap over the
+# pad's height, since the pad touches the straps all the way across
 proc bump_feeds {net x y} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set half_pad [expr {$::bump_pad / 2.0}]
     set feeds {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -52,19 +54,24 @@ proc bump_feeds {net x y} {
             }
             set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set half_width [expr {[$box getDX] / 2.0 / $dbu}]
-            if {abs($strap_x - $x) + $half_width <= $::bump_pad / 2.0
-                && [$box yMin] <= $y * $dbu && [$box yMax] >= $y * $dbu} {
-                lappend feeds $strap_x
+            if {abs($strap_x - $x) + $half_width > $half_pad} {
+                continue
+            }
+            for {set offset [expr {$::feed_step / 2.0 - $half_pad}]} {$offset < $half_pad} {set offset [expr {$offset + $::feed_step}]} {
+                set feed_y [expr {$y + $offset}]
+                if {[$box yMin] <= $feed_y * $dbu && [$box yMax] >= $feed_y * $dbu} {
+                    lappend feeds [list $strap_x $feed_y]
+                }
             }
         }
     }
-    return [lsort -real $feeds]
+    return [lsort -real -index 0 [lsort -real -index 1 $feeds]]
 }
 
 # Bump table and the sign-off feed points
 proc write_bump_map {folder} {
     set table [open $folder/bumps.csv w]
-    puts $table "net,x_um,y_um,feeds"
+    puts $table "net,x_um,y_um,feed_points"
     set sources [dict create]
     foreach site [bump_sites] {
         lassign $site net x y
@@ -74,7 +81,7 @@ proc write_bump_map {folder} {
         }
         puts $table [format "%s,%.3f,%.3f,%d" $net $x $y [llength $feeds]]
         foreach feed $feeds {
-            dict lappend sources $net [format {["M9", %.3f, %.3f]} $feed $y]
+            dict lappend sources $net [format {["M9", %.3f, %.3f]} {*}$feed]
         }
     }
     close $table

@@ -59,3 +59,16 @@ foreach name $root_cells {
 
 clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew
+
+# The tree's non-default rule doubles the spacing on every layer. Its vias then sat beside the
+# tile links on M4 and M5, where the links hold every third or fourth track, and the detailed
+# router moved the links aside. The rule keeps its double spacing from M6 up.
+foreach rule [$block getNonDefaultRules] {
+    foreach layer_rule [$rule getLayerRules] {
+        set layer [$layer_rule getLayer]
+        if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 5} {
+            $layer_rule setWidth [$layer getWidth]
+            $layer_rule setSpacing [$layer getSpacing]
+        }
+    }
+}

@@ -99,7 +99,7 @@ for {set column 0} {$column < 4} {incr column} {
     lappend column_x $x
     set target [expr {$x + $tile_width + [dbu $channel_width]}]
 }
-set south_y [snap_origin [dbu $side_margin] 1 $horizontal_pins $tile_height $horizontal_tracks R180]
+set south_y [snap_origin [dbu $south_margin] 1 $horizontal_pins $tile_height $horizontal_tracks R180]
 set north_y [snap_origin [expr {$south_y + $tile_height + [dbu $spine_height]}] \
     1 $horizontal_pins $tile_height $horizontal_tracks R0]
 
@@ -159,12 +159,71 @@ puts [format "Floorplan: columns at %s um, rows at %.3f (R180) and %.3f (R0) um"
 puts [format "Floorplan: spine %.3f um, north strip %.3f um, south margin %.3f um" \
     [um [expr {$spine_top - $spine_bottom}]] [um [expr {$die_height - $strip_bottom}]] [um $south_y]]
 
-# Rows and taps; the halo takes the rows out of the side margins, which carry only the loopbacks
+# Rows and taps. The side margins carry only the loopbacks, so their row pieces, narrower than the
+# channels' after the halo, are dropped.
 tapcell -distance $tap_distance \
     -tapcell_master $kit(tap_cell) \
     -endcap_master $kit(tap_cell) \
-    -halo_width_x $side_margin \
-    -halo_width_y $row_halo
+    -halo_width_x $row_halo_x \
+    -halo_width_y $row_halo \
+    -row_min_width $row_min_width
+
+# The channels' rows get their supply down M3 straps from the spine, the strip and the south margin,
+# since M4 and M5 there belong to the links. Cells keep to the ends of each channel, within
+# channel_reach of those straps. The rows in the middle of a channel keep their taps and are
+# filled with fixed decap cells now, so that no other cell can be placed there. Taking the rows
+# out would leave rows with gaps between them, on which the placement check stops.
+set channel_middles {}
+for {set column 0} {$column < 3} {incr column} {
+    set east [expr {[lindex $column_x $column] + $tile_width}]
+    set west [lindex $column_x [expr {$column + 1}]]
+    foreach row_bottom [list $south_y $north_y] {
+        lappend channel_middles [list $east [expr {$row_bottom + [dbu $channel_reach]}] \
+            $west [expr {$row_bottom + $tile_height - [dbu $channel_reach]}]]
+    }
+}
+proc inside {box area} {
+    lassign $area x0 y0 x1 y1
+    return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+}
+set fill_masters [lmap name $channel_fill {[ord::get_db] findMaster $name}]
+set fill_count 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set area ""
+    foreach middle $channel_middles {
+        if {[inside $row_box $middle]} {
+            set area $middle
+        }
+    }
+    if {$area eq ""} {
+        continue
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box yMin] == [$row_box yMin] && [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+    }
+    lappend taken [list [$row_box xMax] [$row_box xMax]]
+    set x [$row_box xMin]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span gap_end next
+        foreach master $fill_masters {
+            while {$x + [$master getWidth] <= $gap_end} {
+                set inst [odb::dbInst_create $block $master "CHANNEL_FILL_$fill_count"]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$row_box yMin]
+                $inst setPlacementStatus FIRM
+                set x [expr {$x + [$master getWidth]}]
+                incr fill_count
+            }
+        }
+        set x [expr {max($x, $next)}]
+    }
+}
+puts "Floorplan: $fill_count fixed fill cells in the middles of the channels"
 
 # Supplies
 add_global_connection -net VDD_FAB -inst_pattern {^u_tile_[0-7]$} -pin_pattern {^VDD$} -power
@@ -175,84 +234,122 @@ set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_FA
 
 # Always-on grid. It must leave the tiles' links their layers: the E and W links run on M4 through
 # the channels, and the N and S links on M5 across the spine, the strip and the south margin. So
-# M3 straps feed the rows everywhere, M4 and M8 straps lie only along the edges of the spine, in
-# the strip and in the south margin, and M5 straps only down the channels. The middle of the
-# spine stays free of supply vias on M6 and M7 for the bus.
+# M3 straps feed the rows everywhere, M4 straps lie across the spine and the south margin but never
+# in the tile rows, and M5 straps only down the channels. The spine's cells over a tile column take
+# their current along the M4 straps from the channels, which makes these straps the widest that M4
+# allows.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.09 -pitch 5.4 -offset 1.0 \
     -nets {VDD_AON VSS}
 
-# Offset of the first strap centre that centres a set of straps on a line
-proc set_offset {centre width spacing count pitch} {
-    set span [expr {($count - 1) * $pitch + 2 * $width + $spacing}]
-    return [um [expr {$centre - [dbu $span] / 2 + [dbu $width] / 2}]]
+# Pairs of straps centred in a band, as many as its height or width holds at the pitch
+proc centred_pairs {layer low high width spacing pitch} {
+    set pair [expr {2 * $width + $spacing}]
+    set count [expr {max(1, int(floor(([um [expr {$high - $low}]] - $pair) / $pitch)) + 1)}]
+    set span [expr {($count - 1) * $pitch + $pair}]
+    set offset [um [expr {($low + $high) / 2 - [dbu $span] / 2 + [dbu $width] / 2}]]
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch \
+        -offset $offset -number_of_straps $count -nets {VDD_AON VSS}
 }
 
 set supply_band [dbu 3.6]
-set m4_lines [list \
-    [expr {$spine_bottom + $supply_band / 2}] \
-    [expr {$spine_top - $supply_band / 2}] \
-    [expr {($strip_bottom + $die_height) / 2}] \
-    [expr {$south_y / 2}]]
-foreach centre $m4_lines {
-    add_pdn_stripe -grid top -layer M4 -width 0.216 -spacing 0.216 -pitch 5.0 \
-        -offset [set_offset $centre 0.216 0.216 1 5.0] -number_of_straps 1 -nets {VDD_AON VSS}
-}
+set m4_pitch 3.0
+centred_pairs M4 [expr {$spine_bottom + [dbu 1.0]}] [expr {$spine_top - [dbu 1.0]}] 0.408 0.408 $m4_pitch
+centred_pairs M4 0 $south_y 0.216 0.216 $m4_pitch
 
 for {set column 0} {$column < 3} {incr column} {
     set east [expr {[lindex $column_x $column] + $tile_width}]
-    set centre [expr {($east + [lindex $column_x [expr {$column + 1}]]) / 2}]
-    add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.216 -pitch 5.0 \
-        -offset [set_offset $centre 0.216 0.216 1 5.0] -number_of_straps 1 -nets {VDD_AON VSS}
+    set west [lindex $column_x [expr {$column + 1}]]
+    centred_pairs M5 [expr {$east + [dbu 1.0]}] [expr {$west - [dbu 1.0]}] 0.504 0.504 3.0
 }
 
-# M8 across: VDD_FAB and VSS over the tile rows, one VDD_AON strap along the spine's south edge and
-# one VSS strap along its north edge, and both in the strip. Every strap keeps 1 um from its band's
-# edges, as wide M8 needs 1 um of space.
-set m8_width 1.6
-set m8_spacing 1.525
-set m8_pitch [expr {2 * ($m8_width + $m8_spacing)}]
+# The side margins take a pair each too, which feeds the ends of the spine, where the bus port
+# buffers sit. The edge loopbacks keep to the tiles' edges, clear of it.
+centred_pairs M5 [dbu 1.0] [expr {[lindex $column_x 0] - [dbu 1.0]}] 0.504 0.504 3.0
+centred_pairs M5 [expr {[lindex $column_x 3] + $tile_width + [dbu 1.0]}] [expr {$die_width - [dbu 1.0]}] \
+    0.504 0.504 3.0
+
+# M8 across: VDD_FAB and VSS over the tile rows, VDD_AON and VSS over the spine and the strip.
+# Every strap keeps 1 um from its band's edges, as wide M8 needs 1 um of space, and 2 um is the
+# widest that M8 allows. The strip takes three narrower pairs, so that its top and bottom rows
+# lie within 2 um of M8 of both nets.
 set bands [list \
-    [list $south_y $spine_bottom {VDD_FAB VSS}] \
-    [list $spine_bottom [expr {$spine_bottom + $supply_band}] VDD_AON] \
-    [list [expr {$spine_top - $supply_band}] $spine_top VSS] \
-    [list $north_y $strip_bottom {VDD_FAB VSS}] \
-    [list $strip_bottom $die_height {VDD_AON VSS}]]
+    [list $south_y $spine_bottom {VDD_FAB VSS} 2.0] \
+    [list $spine_bottom $spine_top {VDD_AON VSS} 2.0] \
+    [list $north_y $strip_bottom {VDD_FAB VSS} 2.0] \
+    [list $strip_bottom $die_height {VDD_AON VSS} 1.0]]
+set m8_spacing 1.0
 foreach band $bands {
-    lassign $band bottom top nets
-    set set_span [expr {[llength $nets] * $m8_width + ([llength $nets] - 1) * $m8_spacing}]
-    set count [expr {int(floor(([um [expr {$top - $bottom}]] - 2.0 - $set_span) / $m8_pitch)) + 1}]
-    set span [expr {($count - 1) * $m8_pitch + $set_span}]
-    set offset [um [expr {($bottom + $top) / 2 - [dbu $span] / 2 + [dbu $m8_width] / 2}]]
-    add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+    lassign $band bottom top nets width
+    set pitch [expr {2 * ($width + $m8_spacing)}]
+    set set_span [expr {[llength $nets] * $width + ([llength $nets] - 1) * $m8_spacing}]
+    set count [expr {int(floor(([um [expr {$top - $bottom}]] - 2.0 - $set_span) / $pitch)) + 1}]
+    set span [expr {($count - 1) * $pitch + $set_span}]
+    set offset [um [expr {($bottom + $top) / 2 - [dbu $span] / 2 + [dbu $width] / 2}]]
+    add_pdn_stripe -grid top -layer M8 -width $width -spacing $m8_spacing -pitch $pitch \
         -offset $offset -number_of_straps $count -nets $nets
 }
 
 # M9 upright, in step with the bump columns: under each bump centre lies a VDD_AON strap, VSS
-# straps 3.125 um to each side and VDD_FAB straps 6.25 um to each side
+# straps 3.125 um to each side and VDD_FAB straps 6.25 um to each side. The pattern starts half a
+# pitch ahead of the first column, so that the bumps at the die's edges get both straps too.
 source $flow(level)/bumps.tcl
 set m9_pitch [expr {$bump_pitch / 4}]
 set first_bump_x [lindex [lindex [bump_sites] 0] 1]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch $m9_pitch \
-    -offset [expr {fmod($first_bump_x, $m9_pitch)}] -nets {VDD_AON VSS VDD_FAB VSS}
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$m9_pitch / 4 - 2.0}] -pitch $m9_pitch \
+    -offset [expr {fmod($first_bump_x - $m9_pitch / 2, $m9_pitch)}] -nets {VDD_FAB VSS VDD_AON VSS}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M3 M4}
 add_pdn_connect -grid top -layers {M4 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# The stacks down from M8 hold at most eight rows of cuts, or six where they pass M4, so that their
+# pads on the M6 and M4 in between stay within those layers' largest width across (640 and 480 nm).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: M7 stubs from the M8 straps down to the tiles' M6 straps
+# The strip's cells over a tile column would otherwise reach M8 only through the channels. Stacked
+# vias from each M3 strap to the M8 straps above it bring M8 down there, so the strip needs no M4
+# straps. pdngen leaves out any stack that meets an obstruction, and while the grid is built,
+# obstructions keep the stacks' M4 and M5 off the tile links, the tile pins, the edge loopbacks in
+# the side margins beside the tile rows and the strip's pin rows.
+add_pdn_connect -grid top -layers {M3 M8} -cut_pitch 0.078 -max_rows 6
+set die_box [$block getDieArea]
+set keep_out {}
+foreach x $column_x {
+    set x1 [expr {$x + $tile_width}]
+    lappend keep_out [list M5 $x $spine_bottom $x1 $spine_top] \
+        [list M5 $x [$die_box yMin] $x1 $south_y] \
+        [list M5 $x $strip_bottom $x1 [expr {$strip_bottom + [dbu 1.0]}]] \
+        [list M5 $x [expr {$die_height - [dbu 1.0]}] $x1 $die_height]
+}
+for {set column 0} {$column < 3} {incr column} {
+    set east [expr {[lindex $column_x $column] + $tile_width}]
+    set west [lindex $column_x [expr {$column + 1}]]
+    lappend keep_out [list M4 $east $south_y $west $spine_bottom] [list M4 $east $north_y $west $strip_bottom]
+}
+set east_margin [expr {[lindex $column_x 3] + $tile_width}]
+foreach {low high} [list 0 $spine_bottom $spine_top $die_height] {
+    lappend keep_out [list M4 0 $low [lindex $column_x 0] $high] [list M4 $east_margin $low $die_width $high]
+}
+set obstructions [lmap box $keep_out {
+    odb::dbObstruction_create $block [$tech findLayer [lindex $box 0]] {*}[lrange $box 1 end]
+}]
+
+# Tiles: M7 stubs from the M8 straps down to the tiles' M6 straps, one pair for each pair of
+# the tile's straps
 define_pdn_grid -name tiles -macro -cells {fic_tile} -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset 2.0 \
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 1.0 -pitch 5.4 -offset 2.0 \
     -nets {VDD_FAB VSS}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
-pdngen -dont_add_pins
+pdngen -dont_add_pins -failed_via_report $flow(reports)/2_floorplan.failed_vias.rpt
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 foreach net {VDD_AON VDD_FAB VSS} {
     check_power_grid -net $net -floorplanning -dont_require_terminals
 }

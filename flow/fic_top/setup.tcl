@@ -17,16 +17,31 @@ proc kit_liberty {corner} {
 set die_width   350.0
 set die_height  175.0
 set core_margin 0.0
-set side_margin 2.0
+# The side margins are wider than the loopbacks need, so that the die holds a seventh bump column
+# and every tile column has a VDD_FAB bump over or beside it
+set side_margin 6.0
+set south_margin 2.0
 set channel_width 10.0
+set channel_reach 6.0
+set channel_fill {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set spine_height 25.0
-set strip_height 10.0
+set strip_height 13.0
 set row_halo 0.54
+set row_halo_x 2.0
+set row_min_width 5.0
 set tap_distance 25
 
 # power grid and bumps
 set bump_pitch 50.0
 set bump_pad 16.0
+set feed_step 4.0
+
+# Drop estimate at the peak workload: every net toggles every other cycle, and each tile draws what
+# its routed database gives at that activity, 18.5 mW at TT
+set supply_volts 0.7
+set ir_activity 0.5
+set tile_power 18.5e-3
 
 # routing: M8 and M9 carry power only
 set signal_layers M2-M7
@@ -53,3 +68,13 @@ set clock_max_skew 30
 # Hold is repaired with margin at both corners, as in the tile, because flat
 # timing reads hold across the tile boundary a few picoseconds worse
 set hold_margin 8
+
+# routing
+# Each threshold flavour has its own fill, whose implant matches its neighbours
+set filler_cells {}
+foreach suffix {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$suffix
+    }
+}
+set extraction_rules $kit(platform)/rcx_patterns.rules

@@ -14,7 +14,7 @@ TOP_TILE_FILES  = $(TOP_TILE_VIEWS)/fic_tile.lef $(TOP_TILE_VIEWS)/fic_tile_ss.l
 
 TOP_COMMON  = flow/lib/session.tcl flow/lib/kit.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_TILE_FILES)
 TOP_SESSION = FLOW_LEVEL_DIR=$(TOP_FLOW) FLOW_RESULTS=$(TOP_BUILD) FLOW_REPORTS=$(TOP_BUILD)/reports \
-              FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(THREADS) FLOW_TILE_VIEWS=$(TOP_TILE_VIEWS)
+              FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(THREADS) FLOW_TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_HOOKS=tools/hooks
 
 .PHONY: top-synth top-floorplan top-bumps top-place1 top-stitch top-place top-cts top-early
 
@@ -57,3 +57,73 @@ top-bumps: $(TOP_BUILD)/2_floorplan.odb
 # constraints and taps of the placed top
 top-early: $(TOP_BUILD)/3_3_place.odb
 	signoff run -j $(THREADS) signoff/fic_top.toml --early $(TOP_BUILD)/3_3_place.def --out build/signoff-early/fic_top
+
+# Routing: global route with repair, detailed route, the final stage and its reports
+.PHONY: top-route top-finish top-reports top-gds top-signoff top-ir top-bumps-check top-picture
+top-route:   $(TOP_BUILD)/5_2_route.odb
+top-finish:  $(TOP_BUILD)/final.odb
+top-gds:     $(TOP_BUILD)/final.gds
+
+$(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/links.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl))
+$(eval $(call top_stage,5_2_route,5_1_grt.odb,$(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/links.tcl flow/lib/report.tcl))
+
+# The final stage takes the last routed database, the ECO's where there is one
+TOP_ROUTED ?= 5_2_route
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/$(TOP_ROUTED).odb FORCE
+	@scripts/stage_signature.sh $@ $< $(TOP_COMMON) $(TOP_FLOW)/finish.tcl ROUTED=$(TOP_ROUTED)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sig
+	$(TOP_SESSION) FLOW_ROUTED=$(TOP_ROUTED) $(call layout,$(TOP_FLOW)/finish.tcl) > $(TOP_LOGS)/final.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/final.log; exit 1; }
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
+
+# extraction and reports at the slow, typical and fast corners
+TOP_CORNERS = ss tt ff
+top-reports: $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
+
+$(TOP_BUILD)/final_%.spef: $(TOP_BUILD)/final.odb $(TOP_FLOW)/report_routed.tcl $(TOP_FLOW)/balance.tcl
+	$(TOP_SESSION) REPORT_CORNER=$* $(call layout,$(TOP_FLOW)/report_routed.tcl) > $(TOP_LOGS)/report_$*.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/report_$*.log; exit 1; }
+	@grep -A12 "^corner" $(TOP_BUILD)/reports/final_$*.balance.rpt
+
+# GDS: the routed DEF with the layouts of the cells and of the tile merged in. The tile's files are
+# inputs here, never targets, so that the top does not start the tile's flow.
+TOP_TILE_GDS ?= build/fic_tile/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb $(TOP_FLOW)/gds_merge.py
+	@test -f $(TOP_TILE_GDS) || { echo "no tile GDS at $(TOP_TILE_GDS): build the tile first"; exit 1; }
+	klayout -zz -r $(TOP_FLOW)/gds_merge.py -rd design=fic_top -rd source=$< -rd out=$@ \
+		-rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(TOP_TILE_VIEWS)/fic_tile.lef" \
+		-rd cells="$(KIT_GDS)" -rd block=fic_tile -rd block_gds=$(TOP_TILE_GDS) \
+		> $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	@tail -1 $(TOP_LOGS)/gds.log
+
+# the whole sign-off of the top, after the tile's; TOP_SIGNOFF_FLAGS=--record keeps its figures
+TOP_SIGNOFF_FLAGS ?=
+top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds top-bumps-check
+	signoff run -j $(THREADS) signoff/fic_top.toml $(TOP_SIGNOFF_FLAGS) --out build/signoff/fic_top
+
+# static drop from the bumps at the peak workload, an estimate ahead of sign-off
+top-ir: $(TOP_BUILD)/final_tt.spef flow/fic_top/power_grid.tcl flow/fic_top/bumps.tcl
+	$(TOP_SESSION) $(call layout,$(TOP_FLOW)/power_grid.tcl) > $(TOP_LOGS)/power_grid.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/power_grid.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/final_ir.rpt
+
+# The sign-off configuration keeps a copy of the bump map's feed points
+top-bumps-check: $(TOP_BUILD)/2_floorplan.odb
+	@grep '^sources\.' $(TOP_BUILD)/bumps.toml > $(TOP_BUILD)/bumps.sources
+	@grep '^sources\.' signoff/fic_top.toml | diff -q - $(TOP_BUILD)/bumps.sources > /dev/null \
+		|| { echo "signoff/fic_top.toml: [power] sources differ from $(TOP_BUILD)/bumps.toml"; exit 1; }
+	@echo "bump feed points match the floorplan's bump map"
+
+# layout picture for the documents
+top-picture: doc/images/fic_top.png
+
+doc/images/fic_top.png: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_TILE_LEF=$(TOP_TILE_VIEWS)/fic_tile.lef \
+		PICTURE_FILE=$(TOP_BUILD)/fic_top.png PICTURE_WIDTH=560 \
+		openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+	cp $(TOP_BUILD)/fic_top.png $@
