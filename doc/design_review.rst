@@ -183,7 +183,7 @@ and each is fixed in the interface specification.
        requested is acknowledged without effect and sets the sticky
        ERROR[0]. STATUS[12:8] gives the free entries, and control accesses
        always complete, each access within 80 reg_clk cycles.
-     - Top bench, full-buffer run: frames to a gated tile fill the buffer,
+     - Top bench, frames run: frames to a gated tile fill the buffer,
        the next write is rejected with ERROR[0] after 64 cycles, the CTRL
        write that opens the clock completes, the waiting frames are then
        applied, and STATUS[12:8] follows the model.
@@ -198,9 +198,12 @@ and each is fixed in the interface specification.
      - Each tile clock stays open for 8 fab_clk cycles after the tile reset
        is released, so the reset pipeline always clears. The loader treats
        the tiles as in reset until those 8 cycles have passed.
-     - Top bench, late-enable run: reset released with a clock enable at 0,
+     - Top bench, frames run: reset released with a clock enable at 0,
        the enable set later, and the first frame loaded at once. The route
-       it sets carries data as the model predicts.
+       it sets carries data as the model predicts. Note that the loader's
+       own latency lets a two-stage pipeline clear even without the hold,
+       so this run does not fail without it; the hold is margin that no
+       test shows.
    * - S4
      - In shift mode the clamp register sits on a fab_clk chain, so its
        output follows the scan data. In each cycle that it holds 1, the
@@ -210,5 +213,7 @@ and each is fixed in the interface specification.
      - The scan-output clamp enable is the clamp register ANDed with
        ``~test_mode``, in always-on logic after the register, so the clamps
        stay open throughout test mode.
-     - Scan-shift simulation: random data in all 40 chains at once, every
-       chain checked at its output.
+     - Scan-shift simulation of the placed top: random data in all 40
+       chains at once after a functional reset has set the clamp register,
+       every chain checked at its output; a copy whose scan clamps stay
+       enabled in test mode is refused.

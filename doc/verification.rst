@@ -29,6 +29,8 @@ random run    Random episodes under random traffic on all in tracks (full loads,
               field changes, write bursts and resets), with all out tracks checked against
               the model in each cycle.
 reset run     As the random run, with frequent resets of random length.
+testmode run  As the reset run with ``test_mode`` = 1, in which the resets must leave
+              the configuration and the out tracks as they are.
 workload run  A kernel that keeps all out tracks busy with random words, the tile's peak
               workload for power and static drop. Prints ``FIGURE tile_words_per_cycle``,
               ``tile_nibbles_per_cycle`` and ``tile_control_bits_per_cycle``.
@@ -40,44 +42,49 @@ Top testbench
 The runs that test resets and power-down also start from a random state of
 every register. The review IDs refer to the :doc:`design review <design_review>`.
 
-================== ==================================================================== ==========
-run                what it shows                                                        review
-================== ==================================================================== ==========
-register-port run  The request and acknowledge protocol, each address of the map,
-                   reads and writes of unnamed addresses, and each access completing
-                   within the specification's bound.
-frame-load run     Frames to one tile and broadcast, applied in order, two fab_clk
-                   cycles after the pop, with STATUS[0] as specified.
-early-frame run    Frames written before power good, before reset release and to a      R5
-                   gated tile are applied once the tile is ready, and the routes they
-                   set carry data as the model predicts.
-full-buffer run    Frames to a gated tile fill the buffer, the next write is rejected    S2
-                   with ERROR[0] after 64 reg_clk cycles, the CTRL write that opens the
-                   clock completes, and STATUS[12:8] follows the model.
-late-enable run    Fabric reset released with a clock enable at 0, the enable set       S3
-                   later and the first frame loaded at once, which takes effect.
-tile-array run     Routes across all eight tiles, through the rotated south row and     R9
-                   the edge loopbacks, checked against the model.
-back-pressure run  Kernels of one and of seven hops each way with random                R1
-                   ``stream_out_ready``, every word checked once and in order, for
-                   several THRESH settings.
-join run           Two streams in a join group with producers out of step and random    S1
-                   gaps, each result checked against its pair.
-workload run       All four streams and the bus at full rate. Prints ``FIGURE           R1
-                   edge_words_per_cycle`` (8) and ``bus_words_per_cycle`` (1), and
-                   gives the top's peak workload.
-bus run            ``bus_out`` two edges after ``bus_in``, and ``bus_rst_n`` alone
-                   clearing the stages while the fabric runs or is off.
-power-down run     The firmware sequence from a random start state, words offered       R2, R6
-                   during power-down, fabric reset and reload refused, and the first
-                   word after reload the first one offered after the clamps release.
-single-reset run   Each reset alone in mid-traffic, with its effect as specified, no    R3
-                   port accepting a transfer while its logic is in reset, and an
-                   access in the first cycle after each reset ends.
-minimum-reset run  Each reset at the minimum length, alone and together, with frames    R4
-                   in flight and with the buffer full, from a random start state and
-                   in each cycle of a pointer transfer. No stale frame reaches a tile.
-================== ==================================================================== ==========
+================== ================================================================ ==========
+run                what it shows                                                    review
+================== ================================================================ ==========
+registers          The request and acknowledge protocol, every address of the map,
+                   reset values, unnamed and reserved bits, write-1-to-clear,
+                   control writes and reads during fabric reset, and the tile
+                   release timed from ``fab_pgood``.
+frames             Frames to one tile and broadcast, applied in order; about 30     S2, S3
+                   frames with CTRL[0] = 1 and a gated tile at the head of the
+                   buffer, each access completing, excess frames rejected with
+                   ERROR[0] after 64 cycles, the STATUS[12:8] free count; a tile
+                   enabled after the release and loaded at once.
+streams (two)      Kernels of one and of seven hops each way with random            R1
+                   ``stream_out_ready``, every word checked once and in order; full
+                   rate; every in and out unit checked cycle by cycle at random
+                   thresholds.
+join               JOIN masks 0011, 1100 and 1111 with the second producer one      S1
+                   cycle late and random stalls, each sum checked against its pair.
+workload           All four streams and the bus at full rate through all eight      R1
+                   tiles. Prints ``FIGURE edge_words_per_cycle`` (8) and
+                   ``bus_words_per_cycle`` (1), and gives the top's peak workload.
+resets             Each reset alone in mid-traffic with its effect as specified,    R3
+                   the streams intact under ``reg_rst_n`` alone, and an access in
+                   the first cycle after each reset ends.
+links              Four tours that carry every link between tiles in both           R9
+                   directions and every edge loopback, on all planes, through the
+                   rotated south row.
+reset_sweep (two)  Resets of 40 ns alone and together, with the buffer full, swept  R4
+                   in 0.37 ns steps across pointer transfers and the CTRL
+                   handshake; no stale frame reaches a tile.
+power (two)        The power-down and reload sequence from a random start state:    R2, R5, R6
+                   words offered during power-down, fabric reset and reload
+                   refused, frames written before power good and before release
+                   applied later, and the reset released in the same write as the
+                   clocks.
+================== ================================================================ ==========
+
+The bus is checked cycle by cycle in every run that drives it.
+
+Three mutants of the top survive, within the sign-off bars: a stuck input of a
+scan-output clamp, which the RTL cannot show because the tile ties its scan
+outputs to 0, and two capture conditions of the control bridge, which change
+nothing while the requester holds its fields as the port protocol requires.
 
 Scripts and runs
 ----------------
@@ -113,16 +120,16 @@ Requirements
 requirement                                                     covered by
 =============================================================== ==================================================
 tile planes, registered outputs and compute sites               tile sweep and random runs
-configuration frames and the frame map                          tile sweep run, top frame-load run
+configuration frames and the frame map                          tile sweep run, top frames run
 tile throughput (16 words, 32 nibbles, 128 control bits)        tile workload run, sign-off goals
-register port and address map                                   register-port run, full-buffer run
-frame buffer and loader                                         frame-load, early-frame and late-enable runs
+register port and address map                                   registers run, frames run
+frame buffer and loader                                         frames, power and reset_sweep runs
 edge streams at full rate (8 words a cycle)                     workload run, sign-off goals
-no word lost or taken twice under back-pressure                 back-pressure run, join run
-bus through two stages, one word a cycle                        bus run, workload run, sign-off goals
-clamps hold valid and ready low, configuration reloaded         power-down run, power-off simulation
-each reset alone, in mid-traffic, first access after it         single-reset run
-minimum reset length, alone and together, random start          minimum-reset run, four-state reset check
+no word lost or taken twice under back-pressure                 streams runs, join run
+bus through two stages, one word a cycle                        every run, workload run, sign-off goals
+clamps hold valid and ready low, configuration reloaded         power runs, power-off simulation
+each reset alone, in mid-traffic, first access after it         resets run
+minimum reset length, alone and together, random start          reset_sweep runs, four-state reset check
 isolation on the final netlist                                  isolation check
 four-state run with tile outputs unknown                        power-off simulation
 clocks, uncertainty and port budgets in all modes               sign-off timing at both levels
