@@ -47,7 +47,15 @@ The run on the final layout passed every check but record, which had no
     FAIL  record       18 of 19 items passed, 0 s
             fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
 
-The rows were removed from signoff/pending and the figures recorded again.
+The rows were removed from signoff/pending and the figures recorded again
+(a whole run with ``--record``). The whole run after it compared them and
+passed::
+
+    PASS  slack        45 of 45 items passed, 242 s
+    PASS  ir           2 of 2 items passed, 418 s
+    PASS  gatesim      14 of 14 items passed, 646 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Results
 -------

@@ -18,3 +18,4 @@ fic_tile_route_grid,2026-12-23,f3b4824-dirty,fic_tile,global_route,10.4,0.0,7.5,
 fic_tile_route_grid,2026-12-23,f3b4824-dirty,fic_tile,route,11.0,0.0,9.1,0,0,2128.0,15216,138121 um of wire and 211642 vias; utilization 57.7%; SLVT 23.1%; drop estimate 0.30% on VDD (0.64% with M5 every 5.4 um)
 fic_top_route,2026-12-23,58d4abb-dirty,fic_top,global_route,79.2,0.0,8.4,0,,3143.7,21208,316.386 x 157.140 um on the tile's final views; straight tile links wired before the route; 0 of 4480 jog; SS and FF
 fic_top_route,2026-12-23,58d4abb-dirty,fic_top,route,87.6,0.0,8.7,0,0,3143.7,21208,276085 um of wire and 199420 vias; 0 of 4480 straight links jog; tile clock pins within 6.8 ps; setup at SS and hold at FF on extracted wires
+fic_tile_signoff,2026-12-23,428653d,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,SIGNOFF PASS in func off and shift at SS TT FF; drop 0.262% on VDD at 10.88 mW; M5 straps every 2.7 um
