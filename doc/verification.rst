@@ -81,10 +81,12 @@ power (two)        The power-down and reload sequence from a random start state:
 
 The bus is checked cycle by cycle in every run that drives it.
 
-Three mutants of the top survive, within the sign-off bars: a stuck input of a
-scan-output clamp, which the RTL cannot show because the tile ties its scan
-outputs to 0, and two capture conditions of the control bridge, which change
-nothing while the requester holds its fields as the port protocol requires.
+Two mutants of the top survive, within the sign-off bars: two capture
+conditions of the control bridge, which change nothing while the requester
+holds its fields as the port protocol requires. A third survivor of the
+first run, a stuck input of a scan-output clamp, is caught since the bench
+requires the tile chains, which the tiles' RTL ties to 0, to read 0 at the
+top's pins.
 
 Scripts and runs
 ----------------
