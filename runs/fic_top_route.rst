@@ -19,9 +19,12 @@ to 13.26 um.
 
 A 308.5 um die holds six bump columns, which left the east tile column with
 no VDD_FAB bump over or beside it, and our drop estimate put those tiles 24 mV
-down. The side margins grow from 2 to 6 um, which gives a die of 316.386 um
-and a seventh column, as in the region plan's outline. Every tile column now
-has a VDD_FAB bump within 35 um of its centre.
+down. The side margins grow from 2 to about 6.8 um, which gives a die of
+316.656 um and a seventh column, as in the region plan's outline. Every tile
+column now has a VDD_FAB bump within 35 um of its centre. The channels were
+10.2 um, over the specification's 10 um, because the column origins snap to
+where the tile pins meet the tracks. The target of 9.8 um now picks the
+next such origin, 9.768 um.
 
 The channels' rows can take their supply only down the M3 straps, since M4
 and M5 there belong to the links, and cells in the middle of a channel saw up
@@ -33,12 +36,26 @@ in the sign-off placement check stopped (a vector range error).
 ================================ ================== ==================
 figure                           trial              now
 ================================ ================== ==================
-die                              308.502 x 153.900  316.386 x 157.140
+die                              308.502 x 153.900  316.656 x 157.140
+channels                         10.200 um          9.768 um
 north strip                      10.020 um          13.260 um
-side margins                     2.160, 2.046 um    6.048, 6.042 um
+side margins                     2.160, 2.046 um    6.912, 6.744 um
 bumps (VDD_FAB, VDD_AON, VSS)    18 (6, 3, 9)       21 (8, 3, 10)
 stream out flops in channels     619                7
 ================================ ================== ==================
+
+The south pins now follow the region plan's grouping, all on M5: the
+register port, clocks, resets and power good in the middle channel, and the
+scan pins of tiles 0, 1, 4 and 5 with ``scan_en`` and four of the top's own
+chains in the west one, the others with ``test_mode`` in the east one. The
+90 pins of the middle channel need its M5 tracks at the edge, so the
+channels' M5 straps stop 0.6 um above the south edge, where a net under a
+strap steps aside on M4.
+
+The isolation check on the routed netlist found repair buffers between
+tile outputs and their clamps, and rebuilt clamps (76 faults). The 168
+clamps and the 168 nets into them are now kept untouched from the
+floorplan on, and the check passes, as does the target check.
 
 Power grid
 ----------
@@ -67,8 +84,8 @@ worst static drop               VDD_FAB   VDD_AON   VSS
 =============================== ========= ========= =========
 estimate, trial grid            3.43%     24.72%    19.10%
 estimate, straps widened        2.59%     6.91%     6.60%
-estimate, final grid            1.46%     3.26%     2.57%
-sign-off, final grid            1.82%     1.65%     1.91%
+estimate, final grid            1.47%     3.19%     2.62%
+sign-off, 18.5 mW a tile        1.82%     1.65%     1.91%
 =============================== ========= ========= =========
 
 The tile's own workload puts it at 10.9 mW, well under the 18.5 mW above,
@@ -86,7 +103,7 @@ spacing on every layer. The rule now keeps double spacing only from M6 up,
 which left 7 to 14 moved links per run. Those are taken off their pins with
 an obstruction on their line for one more detailed route of the nets that
 lay there, and then wired straight again, until no link is moved. The loop
-took four rounds in the last run.
+took one to eight rounds, one in the last run.
 
 =============================== ============== ============== ==============
 straight links that jog         trial GR       global route   detailed route
@@ -104,25 +121,27 @@ gone.
 Routing and timing
 ------------------
 
-Global routing ends with no overflow and 8.9% of the capacity used (M6 21%,
-M4 17%), the tightest spot at 97% near (115, 82) um, at the top of the spine.
-Detailed routing ends with no violation, 276,085 um of wire and 199,420 vias.
-A buffer sits on every data port (22 inputs and 478 outputs got one), since
-sign-off's electrical check found 22 inputs meeting logic directly.
+Global routing ends with no overflow and 8.5% of the capacity used (M6 20%,
+M4 16%), the tightest spot at 94% near (148, 82) um, at the top of the spine.
+Detailed routing ends with no violation, 266,463 um of wire and 194,658 vias.
+A buffer sits on every data port (22 inputs and 446 outputs got one from
+buffer_ports, and the 32 tile scan outputs behind their kept clamps one of
+their own), since sign-off's electrical check found ports meeting logic
+directly.
 
 =========== ============ ============ ============ ============
 clock       setup SS     hold SS      setup FF     hold FF
 =========== ============ ============ ============ ============
-fab_clk     +87.6 ps     +28.5 ps     +272.6 ps    +9.3 ps
-bus_clk     +264.9 ps    +29.8 ps     +383.3 ps    +8.7 ps
-reg_clk     +1187.0 ps   +31.4 ps     +1502.0 ps   +10.3 ps
+fab_clk     +50.0 ps     +27.9 ps     +253.3 ps    +9.1 ps
+bus_clk     +267.3 ps    +26.5 ps     +387.5 ps    +8.4 ps
+reg_clk     +1171.6 ps   +26.6 ps     +1499.1 ps   +8.9 ps
 =========== ============ ============ ============ ============
 
-The tile clock pins arrive within 6.8 ps of each other at SS (6.5 ps at FF),
-and 133 ps (89 ps at FF) ahead of the mean of the top's fab_clk registers,
+The tile clock pins arrive within 6.3 ps of each other at SS (6.1 ps at FF),
+and 138 ps (91 ps at FF) ahead of the mean of the top's fab_clk registers,
 which matches the tile's own insertion delay in its views. The registers on
-port paths lie within 11.7 ps of their clock's mean (fab_clk at SS), 3.0 ps
-(bus_clk) and 2.5 ps (reg_clk).
+port paths lie within 5.6 ps of their clock's mean (fab_clk at SS), 3.4 ps
+(bus_clk) and 1.4 ps (reg_clk).
 
 GDS
 ---

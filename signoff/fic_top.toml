@@ -24,9 +24,9 @@ sdc = ["constraints/fic_top/shift.sdc"]
 [power]
 mode = "func"
 corner = "TT"
-sources.VDD_AON = [["M9", 58.193, 66.948], ["M9", 58.193, 70.948], ["M9", 58.193, 74.948], ["M9", 58.193, 78.948], ["M9", 158.193, 66.948], ["M9", 158.193, 70.948], ["M9", 158.193, 74.948], ["M9", 158.193, 78.948], ["M9", 258.193, 66.948], ["M9", 258.193, 70.948], ["M9", 258.193, 74.948], ["M9", 258.193, 78.948]]
-sources.VDD_FAB = [["M9", 1.943, 16.948], ["M9", 1.943, 20.948], ["M9", 1.943, 24.948], ["M9", 1.943, 28.948], ["M9", 14.443, 16.948], ["M9", 14.443, 20.948], ["M9", 14.443, 24.948], ["M9", 14.443, 28.948], ["M9", 1.943, 116.948], ["M9", 1.943, 120.948], ["M9", 1.943, 124.948], ["M9", 1.943, 128.948], ["M9", 14.443, 116.948], ["M9", 14.443, 120.948], ["M9", 14.443, 124.948], ["M9", 14.443, 128.948], ["M9", 101.943, 16.948], ["M9", 101.943, 20.948], ["M9", 101.943, 24.948], ["M9", 101.943, 28.948], ["M9", 114.443, 16.948], ["M9", 114.443, 20.948], ["M9", 114.443, 24.948], ["M9", 114.443, 28.948], ["M9", 101.943, 116.948], ["M9", 101.943, 120.948], ["M9", 101.943, 124.948], ["M9", 101.943, 128.948], ["M9", 114.443, 116.948], ["M9", 114.443, 120.948], ["M9", 114.443, 124.948], ["M9", 114.443, 128.948], ["M9", 201.943, 16.948], ["M9", 201.943, 20.948], ["M9", 201.943, 24.948], ["M9", 201.943, 28.948], ["M9", 214.443, 16.948], ["M9", 214.443, 20.948], ["M9", 214.443, 24.948], ["M9", 214.443, 28.948], ["M9", 201.943, 116.948], ["M9", 201.943, 120.948], ["M9", 201.943, 124.948], ["M9", 201.943, 128.948], ["M9", 214.443, 116.948], ["M9", 214.443, 120.948], ["M9", 214.443, 124.948], ["M9", 214.443, 128.948], ["M9", 301.943, 16.948], ["M9", 301.943, 20.948], ["M9", 301.943, 24.948], ["M9", 301.943, 28.948], ["M9", 314.443, 16.948], ["M9", 314.443, 20.948], ["M9", 314.443, 24.948], ["M9", 314.443, 28.948], ["M9", 301.943, 116.948], ["M9", 301.943, 120.948], ["M9", 301.943, 124.948], ["M9", 301.943, 128.948], ["M9", 314.443, 116.948], ["M9", 314.443, 120.948], ["M9", 314.443, 124.948], ["M9", 314.443, 128.948]]
-sources.VSS = [["M9", 5.068, 66.948], ["M9", 5.068, 70.948], ["M9", 5.068, 74.948], ["M9", 5.068, 78.948], ["M9", 11.318, 66.948], ["M9", 11.318, 70.948], ["M9", 11.318, 74.948], ["M9", 11.318, 78.948], ["M9", 55.068, 16.948], ["M9", 55.068, 20.948], ["M9", 55.068, 24.948], ["M9", 55.068, 28.948], ["M9", 61.318, 16.948], ["M9", 61.318, 20.948], ["M9", 61.318, 24.948], ["M9", 61.318, 28.948], ["M9", 55.068, 116.948], ["M9", 55.068, 120.948], ["M9", 55.068, 124.948], ["M9", 55.068, 128.948], ["M9", 61.318, 116.948], ["M9", 61.318, 120.948], ["M9", 61.318, 124.948], ["M9", 61.318, 128.948], ["M9", 105.068, 66.948], ["M9", 105.068, 70.948], ["M9", 105.068, 74.948], ["M9", 105.068, 78.948], ["M9", 111.318, 66.948], ["M9", 111.318, 70.948], ["M9", 111.318, 74.948], ["M9", 111.318, 78.948], ["M9", 155.068, 16.948], ["M9", 155.068, 20.948], ["M9", 155.068, 24.948], ["M9", 155.068, 28.948], ["M9", 161.318, 16.948], ["M9", 161.318, 20.948], ["M9", 161.318, 24.948], ["M9", 161.318, 28.948], ["M9", 155.068, 116.948], ["M9", 155.068, 120.948], ["M9", 155.068, 124.948], ["M9", 155.068, 128.948], ["M9", 161.318, 116.948], ["M9", 161.318, 120.948], ["M9", 161.318, 124.948], ["M9", 161.318, 128.948], ["M9", 205.068, 66.948], ["M9", 205.068, 70.948], ["M9", 205.068, 74.948], ["M9", 205.068, 78.948], ["M9", 211.318, 66.948], ["M9", 211.318, 70.948], ["M9", 211.318, 74.948], ["M9", 211.318, 78.948], ["M9", 255.068, 16.948], ["M9", 255.068, 20.948], ["M9", 255.068, 24.948], ["M9", 255.068, 28.948], ["M9", 261.318, 16.948], ["M9", 261.318, 20.948], ["M9", 261.318, 24.948], ["M9", 261.318, 28.948], ["M9", 255.068, 116.948], ["M9", 255.068, 120.948], ["M9", 255.068, 124.948], ["M9", 255.068, 128.948], ["M9", 261.318, 116.948], ["M9", 261.318, 120.948], ["M9", 261.318, 124.948], ["M9", 261.318, 128.948], ["M9", 305.068, 66.948], ["M9", 305.068, 70.948], ["M9", 305.068, 74.948], ["M9", 305.068, 78.948], ["M9", 311.318, 66.948], ["M9", 311.318, 70.948], ["M9", 311.318, 74.948], ["M9", 311.318, 78.948]]
+sources.VDD_AON = [["M9", 58.328, 66.948], ["M9", 58.328, 70.948], ["M9", 58.328, 74.948], ["M9", 58.328, 78.948], ["M9", 158.328, 66.948], ["M9", 158.328, 70.948], ["M9", 158.328, 74.948], ["M9", 158.328, 78.948], ["M9", 258.328, 66.948], ["M9", 258.328, 70.948], ["M9", 258.328, 74.948], ["M9", 258.328, 78.948]]
+sources.VDD_FAB = [["M9", 2.078, 16.948], ["M9", 2.078, 20.948], ["M9", 2.078, 24.948], ["M9", 2.078, 28.948], ["M9", 14.578, 16.948], ["M9", 14.578, 20.948], ["M9", 14.578, 24.948], ["M9", 14.578, 28.948], ["M9", 2.078, 116.948], ["M9", 2.078, 120.948], ["M9", 2.078, 124.948], ["M9", 2.078, 128.948], ["M9", 14.578, 116.948], ["M9", 14.578, 120.948], ["M9", 14.578, 124.948], ["M9", 14.578, 128.948], ["M9", 102.078, 16.948], ["M9", 102.078, 20.948], ["M9", 102.078, 24.948], ["M9", 102.078, 28.948], ["M9", 114.578, 16.948], ["M9", 114.578, 20.948], ["M9", 114.578, 24.948], ["M9", 114.578, 28.948], ["M9", 102.078, 116.948], ["M9", 102.078, 120.948], ["M9", 102.078, 124.948], ["M9", 102.078, 128.948], ["M9", 114.578, 116.948], ["M9", 114.578, 120.948], ["M9", 114.578, 124.948], ["M9", 114.578, 128.948], ["M9", 202.078, 16.948], ["M9", 202.078, 20.948], ["M9", 202.078, 24.948], ["M9", 202.078, 28.948], ["M9", 214.578, 16.948], ["M9", 214.578, 20.948], ["M9", 214.578, 24.948], ["M9", 214.578, 28.948], ["M9", 202.078, 116.948], ["M9", 202.078, 120.948], ["M9", 202.078, 124.948], ["M9", 202.078, 128.948], ["M9", 214.578, 116.948], ["M9", 214.578, 120.948], ["M9", 214.578, 124.948], ["M9", 214.578, 128.948], ["M9", 302.078, 16.948], ["M9", 302.078, 20.948], ["M9", 302.078, 24.948], ["M9", 302.078, 28.948], ["M9", 314.578, 16.948], ["M9", 314.578, 20.948], ["M9", 314.578, 24.948], ["M9", 314.578, 28.948], ["M9", 302.078, 116.948], ["M9", 302.078, 120.948], ["M9", 302.078, 124.948], ["M9", 302.078, 128.948], ["M9", 314.578, 116.948], ["M9", 314.578, 120.948], ["M9", 314.578, 124.948], ["M9", 314.578, 128.948]]
+sources.VSS = [["M9", 5.203, 66.948], ["M9", 5.203, 70.948], ["M9", 5.203, 74.948], ["M9", 5.203, 78.948], ["M9", 11.453, 66.948], ["M9", 11.453, 70.948], ["M9", 11.453, 74.948], ["M9", 11.453, 78.948], ["M9", 55.203, 16.948], ["M9", 55.203, 20.948], ["M9", 55.203, 24.948], ["M9", 55.203, 28.948], ["M9", 61.453, 16.948], ["M9", 61.453, 20.948], ["M9", 61.453, 24.948], ["M9", 61.453, 28.948], ["M9", 55.203, 116.948], ["M9", 55.203, 120.948], ["M9", 55.203, 124.948], ["M9", 55.203, 128.948], ["M9", 61.453, 116.948], ["M9", 61.453, 120.948], ["M9", 61.453, 124.948], ["M9", 61.453, 128.948], ["M9", 105.203, 66.948], ["M9", 105.203, 70.948], ["M9", 105.203, 74.948], ["M9", 105.203, 78.948], ["M9", 111.453, 66.948], ["M9", 111.453, 70.948], ["M9", 111.453, 74.948], ["M9", 111.453, 78.948], ["M9", 155.203, 16.948], ["M9", 155.203, 20.948], ["M9", 155.203, 24.948], ["M9", 155.203, 28.948], ["M9", 161.453, 16.948], ["M9", 161.453, 20.948], ["M9", 161.453, 24.948], ["M9", 161.453, 28.948], ["M9", 155.203, 116.948], ["M9", 155.203, 120.948], ["M9", 155.203, 124.948], ["M9", 155.203, 128.948], ["M9", 161.453, 116.948], ["M9", 161.453, 120.948], ["M9", 161.453, 124.948], ["M9", 161.453, 128.948], ["M9", 205.203, 66.948], ["M9", 205.203, 70.948], ["M9", 205.203, 74.948], ["M9", 205.203, 78.948], ["M9", 211.453, 66.948], ["M9", 211.453, 70.948], ["M9", 211.453, 74.948], ["M9", 211.453, 78.948], ["M9", 255.203, 16.948], ["M9", 255.203, 20.948], ["M9", 255.203, 24.948], ["M9", 255.203, 28.948], ["M9", 261.453, 16.948], ["M9", 261.453, 20.948], ["M9", 261.453, 24.948], ["M9", 261.453, 28.948], ["M9", 255.203, 116.948], ["M9", 255.203, 120.948], ["M9", 255.203, 124.948], ["M9", 255.203, 128.948], ["M9", 261.453, 116.948], ["M9", 261.453, 120.948], ["M9", 261.453, 124.948], ["M9", 261.453, 128.948], ["M9", 305.203, 66.948], ["M9", 305.203, 70.948], ["M9", 305.203, 74.948], ["M9", 305.203, 78.948], ["M9", 311.453, 66.948], ["M9", 311.453, 70.948], ["M9", 311.453, 74.948], ["M9", 311.453, 78.948]]
 
 # the hardened tile
 [[macro]]

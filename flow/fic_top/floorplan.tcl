@@ -149,6 +149,31 @@ foreach net [$block getNets] {
 }
 puts "Floorplan: $links tile links without cells"
 
+# Every tile output that reaches always-on logic meets its clamp directly. The clamps keep their
+# cell and the nets into them take no buffer, or repair would put an always-on cell ahead of the
+# clamp, or rebuild the clamp.
+set clamps 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clamp_[a-z0-9_]+\.gen_bit\[[0-9]+\]\.u_and$} [string map {\\ {}} [$inst getName]]]} {
+        $inst setDoNotTouch 1
+        incr clamps
+    }
+}
+set clamped_nets 0
+foreach tile [$block getInsts] {
+    if {![$tile isBlock]} {
+        continue
+    }
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            incr clamped_nets
+        }
+    }
+}
+puts "Floorplan: $clamps clamps and the $clamped_nets tile outputs into them kept as they are"
+
 set spine_bottom [expr {$south_y + $tile_height}]
 set spine_top $north_y
 set strip_bottom [expr {$north_y + $tile_height}]
@@ -314,7 +339,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # vias from each M3 strap to the M8 straps above it bring M8 down there, so the strip needs no M4
 # straps. pdngen leaves out any stack that meets an obstruction, and while the grid is built,
 # obstructions keep the stacks' M4 and M5 off the tile links, the tile pins, the edge loopbacks in
-# the side margins beside the tile rows and the strip's pin rows.
+# the side margins beside the tile rows and the strip's pin rows. They also stop the channels' M5
+# straps just above the south edge, so that every M5 track there can take a south pin, whose net
+# steps aside on M4 below the strap.
 add_pdn_connect -grid top -layers {M3 M8} -cut_pitch 0.078 -max_rows 6
 set die_box [$block getDieArea]
 set keep_out {}
@@ -328,7 +355,8 @@ foreach x $column_x {
 for {set column 0} {$column < 3} {incr column} {
     set east [expr {[lindex $column_x $column] + $tile_width}]
     set west [lindex $column_x [expr {$column + 1}]]
-    lappend keep_out [list M4 $east $south_y $west $spine_bottom] [list M4 $east $north_y $west $strip_bottom]
+    lappend keep_out [list M4 $east $south_y $west $spine_bottom] [list M4 $east $north_y $west $strip_bottom] \
+        [list M5 $east [$die_box yMin] $west [expr {[$die_box yMin] + [dbu [expr {$pin_reach + 0.1}]]}]]
 }
 set east_margin [expr {[lindex $column_x 3] + $tile_width}]
 foreach {low high} [list 0 $spine_bottom $spine_top $die_height] {
@@ -439,7 +467,7 @@ proc edge_slots {layer_name edge} {
     set layer [$::tech findLayer $layer_name]
     set grid [$::block findTrackGrid $layer]
     set die [$::block getDieArea]
-    set reach [dbu 1.0]
+    set reach [dbu $::pin_reach]
     set clearance [expr {2 * [$layer getPitch] + [$layer getWidth]}]
     if {$edge in {north south}} {
         set edge_box [expr {$edge eq "south" ? [list [$die xMin] 0 [$die xMax] $reach] \
@@ -559,23 +587,39 @@ for {set k 0} {$k < 4} {incr k} {
     place_edge_pins $names $wanted {M5} north $low [expr {$low + $tile_width}]
 }
 
-# South edge: register port in the west channel, clocks and resets in the middle one, test in the
-# east one, each group spreading out from the channel's centre line
+# South edge: the register port, clocks, resets and power good in the middle channel, and the scan
+# pins in the channel beside their tiles, tiles 0, 1, 4 and 5 with scan_en to the west and tiles
+# 2, 3, 6 and 7 with test_mode to the east. The top's own chains split four and four. Each group
+# spreads out from its channel's centre line.
 proc port_bits {pattern} {
     return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
 }
-
+proc scan_pins {bits} {
+    set names {}
+    foreach bit $bits {
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    return $names
+}
+set west_bits {}
+set east_bits {}
+foreach tile {0 1 4 5} {
+    lappend west_bits {*}[lmap chain {0 1 2 3} {expr {4 * $tile + $chain}}]
+}
+foreach tile {2 3 6 7} {
+    lappend east_bits {*}[lmap chain {0 1 2 3} {expr {4 * $tile + $chain}}]
+}
 set south_groups [list \
-    [list reg_clk reg_rst_n reg_req reg_we {*}[port_bits reg_addr*] {*}[port_bits reg_wdata*] \
-        reg_ack {*}[port_bits reg_rdata*]] \
-    [list fab_clk bus_clk fab_rst_n bus_rst_n fab_pgood scan_en test_mode] \
-    [list {*}[port_bits scan_in*] {*}[port_bits scan_out*]]]
+    [list scan_en {*}[scan_pins [concat $west_bits {32 33 34 35}]]] \
+    [list fab_clk bus_clk reg_clk fab_rst_n bus_rst_n reg_rst_n fab_pgood reg_req reg_we \
+        {*}[port_bits reg_addr*] {*}[port_bits reg_wdata*] reg_ack {*}[port_bits reg_rdata*]] \
+    [list test_mode {*}[scan_pins [concat $east_bits {36 37 38 39}]]]]
 for {set column 0} {$column < 3} {incr column} {
     set low [expr {[lindex $column_x $column] + $tile_width}]
     set high [lindex $column_x [expr {$column + 1}]]
     set names [lindex $south_groups $column]
     set centre [expr {($low + $high) / 2}]
-    place_edge_pins $names [lrepeat [llength $names] $centre] {M5 M3} south $low $high
+    place_edge_pins $names [lrepeat [llength $names] $centre] {M5} south $low $high
 }
 
 # West and east edges: bus bit i enters and leaves at the same height, on M4 and M6 in turn,

@@ -8,7 +8,25 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOOKS)/route_settings.tcl
 
 # port buffers
+# buffer_ports leaves the outputs that a kept clamp drives. Those get theirs here, with the clamp
+# freed for the moment of the insertion.
 buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"
+        || ![[[$net getFirstOutput] getInst] isDoNotTouch]} {
+        continue
+    }
+    set clamp [[$net getFirstOutput] getInst]
+    set box [$bterm getBBox]
+    set name [regsub -all {[][]} [$bterm getName] _]
+    $clamp setDoNotTouch 0
+    insert_buffer -buffer_cell [lindex $kit(buffer) 0] -net [$net getName] -buffer_name ${name}buffer \
+        -net_name ${name}clamped -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    $clamp setDoNotTouch 1
+}
 detailed_placement
 check_placement
 

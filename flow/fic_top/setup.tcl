@@ -18,10 +18,11 @@ set die_width   350.0
 set die_height  175.0
 set core_margin 0.0
 # The side margins are wider than the loopbacks need, so that the die holds a seventh bump column
-# and every tile column has a VDD_FAB bump over or beside it
-set side_margin 6.0
+# (316 um) and every tile column has a VDD_FAB bump over or beside it. The channel's target lies
+# below 10 um, so that the nearest origin that puts the tile pins on tracks gives 9.768 um.
+set side_margin 6.7
 set south_margin 2.0
-set channel_width 10.0
+set channel_width 9.8
 set channel_reach 6.0
 set channel_fill {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -30,6 +31,8 @@ set strip_height 13.0
 set row_halo 0.54
 set row_halo_x 2.0
 set row_min_width 5.0
+# depth from the die's edge within which supply metal keeps a pin off its track
+set pin_reach 0.5
 set tap_distance 25
 
 # power grid and bumps
