@@ -113,7 +113,8 @@ check-reset-x-tile-bad: $(CELL_MODELS) $(TILE_BUILD)/synth.v
 # The top's netlists instantiate the tile, whose netlist is read beside them.
 # Its own chain report lists only its chains, scan_in[39:32].
 TOP_BUILD ?= build/fic_top
-TOP_RTL   ?= $(wildcard rtl/*.v)
+# the whole RTL, the tile's included (the top's synthesis list leaves it out)
+TOP_CHECK_RTL ?= $(wildcard rtl/*.v)
 
 TOP_SCAN_STAGE     ?= 3_3_place
 TOP_SCAN_NETLIST   ?= $(TOP_BUILD)/$(TOP_SCAN_STAGE).v
@@ -136,7 +137,7 @@ check-scan-top: $(CELL_MODELS) $(TOP_BUILD)/$(TOP_SCAN_STAGE).odb $(TILE_BUILD)/
 check-reset-x-top: check-reset-x-top-rtl check-reset-x-top-netlist
 
 check-reset-x-top-rtl: $(CELL_MODELS)
-	$(call reset_xcheck,$(TOP_RESET_WORK)/rtl,$(TOP_RTL),reset_xcheck_top)
+	$(call reset_xcheck,$(TOP_RESET_WORK)/rtl,$(TOP_CHECK_RTL),reset_xcheck_top)
 
 check-reset-x-top-netlist: $(CELL_MODELS) $(TOP_BUILD)/synth.v $(TILE_BUILD)/synth.v
 	$(call reset_xcheck,$(TOP_RESET_WORK)/netlist,$(TOP_RESET_TILE) $(TOP_RESET_NETLIST),reset_xcheck_top)
@@ -165,5 +166,5 @@ check-reset-x-top-bad: $(CELL_MODELS)
 	sed -e '/stage_2 <= {WIDTH{1.b0}};/d' -e 's/stage_2 <= stage_1;/stage_2 <= stage_2 ^ stage_1;/' \
 		rtl/fic_bus_pipe.v > $(BAD_TOP)/reset/fic_bus_pipe.v
 	@! cmp -s rtl/fic_bus_pipe.v $(BAD_TOP)/reset/fic_bus_pipe.v || { echo "the bus stage was not changed"; exit 1; }
-	$(call expect_failure,check-reset-x-top-rtl TOP_RTL="$(filter-out rtl/fic_bus_pipe.v,$(TOP_RTL)) \
+	$(call expect_failure,check-reset-x-top-rtl TOP_CHECK_RTL="$(filter-out rtl/fic_bus_pipe.v,$(TOP_CHECK_RTL)) \
 		$(BAD_TOP)/reset/fic_bus_pipe.v" TOP_RESET_WORK=$(BAD_TOP)/reset,$(BAD_TOP)/reset/no_reset.log,RESET X ERROR: bus_out)

@@ -74,6 +74,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped after the floorplan and stitched after the first placement"
 
+# Register read data: the address map names no bit in reg_rdata[31:16]
+# or [7:5] of any register, and such bits read 0 (interface page, address
+# map).
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]", "reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]"]
+reason = "no register of the address map has bits 31 to 16 or 7 to 5; they read 0"
+
 # reset pins
 [[crossing]]
 scheme = "reset"
@@ -81,11 +89,9 @@ from = ["fab_rst_n", "bus_rst_n", "reg_rst_n"]
 modes = ["func", "off"]
 reason = "each reset pin passes a two-stage reset synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["fab_rst_n", "bus_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test mode holds every reset synchronizer's output released, so the pins reach no register but the synchronizers"
+# Shift mode only shifts the chains and is not searched for crossings; in
+# it test mode holds every reset synchronizer's output released (scan
+# shift simulation, tests and own checks in the README).
 
 # power good
 [[crossing]]
