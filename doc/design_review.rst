@@ -33,7 +33,8 @@ Findings on the plan
        1 while its free entries exceed THRESH k, which firmware sets to the
        kernel's round trip. Stream in unit k drives valid only in the cycle
        after a pop. Full rate holds for round trips up to 14 cycles, and the
-       north strip is 10 um high to hold the FIFOs.
+       north strip holds the FIFOs (13.26 um high, since at the planned 10 um
+       the placer spilled the FIFOs into the channels).
      - Top bench, back-pressure run: kernels of one and of seven hops each
        way, random ``stream_out_ready``, every word checked once and in
        order. Top bench, workload run: ``edge_words_per_cycle`` of 8.
@@ -126,8 +127,10 @@ Findings on the plan
        count.
      - medium
      - The outline and ``WORD_TRACKS`` come from the placed area and cell
-       count after scan insertion and the clock tree. The assumed tile
-       grows to 2,800 um2 (79 x 69 um) and the region to 350 x 175 um.
+       count after scan insertion and the clock tree. The plan's assumed
+       tile grew to 2,800 um2 (79 x 69 um). Sized so from the trial
+       placement, the tile is 68.424 x 58.440 um and the region 316.656 x
+       157.140 um.
      - Floorplan check in CI: tile utilization of 52% on the placed design.
        Trial placement record of the sizing run.
    * - R9

@@ -91,18 +91,22 @@ Region floorplan
 ::
 
         y (um)
-    175 +--------------------------------------------------+
-        | north strip: stream units, clamps                |
-    165 +--+--------+--+--------+--+--------+--+--------+--+
-        |  |   T0   |ch|   T1   |ch|   T2   |ch|   T3   |  |  R0
-     96 +--+--------+--+--------+--+--------+--+--------+--+
-      W | spine: bus stages, loader, frame buffer,         | E
-        | register port, power control, clock roots        |
-     71 +--+--------+--+--------+--+--------+--+--------+--+
-        |  |   T4   |ch|   T5   |ch|   T6   |ch|   T7   |  |  R180
-      2 +--+--------+--+--------+--+--------+--+--------+--+
-      0 +--------------------------------------------------+
-        0           81          170         259          350   x (um)
+    157.1 +--------------------------------------------------+
+          | north strip: stream units, clamps                |
+    143.9 +--+--------+--+--------+--+--------+--+--------+--+
+          |  |   T0   |ch|   T1   |ch|   T2   |ch|   T3   |  |  R0
+     85.4 +--+--------+--+--------+--+--------+--+--------+--+
+        W | spine: bus stages, loader, frame buffer,         | E
+          | register port, power control, clock roots        |
+     60.5 +--+--------+--+--------+--+--------+--+--------+--+
+          |  |   T4   |ch|   T5   |ch|   T6   |ch|   T7   |  |  R180
+      2.0 +--+--------+--+--------+--+--------+--+--------+--+
+      0   +--------------------------------------------------+
+          0   6.9         85.1        163.3       241.5     316.7  x (um)
+
+The drawing gives the region as built. The sizes below were planned before
+the first trial placement, and the table at the end of this section gives
+what the layout holds and why it differs.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -141,7 +145,7 @@ margin          2 um         edge loopbacks on the W, E and S sides
 
     height = 2 + 69 + 25 + 69 + 10 = 175 um
 
-The region is 350 x 175 um, a ratio of 2.0. The channels are the
+The planned region is 350 x 175 um, a ratio of 2.0. The channels are the
 specification's maximum of 10 um. The tiles take 43,600 um2 of the 61,250
 um2, and the always-on areas (spine, north strip, channels and margins) the
 other 17,600 um2.
@@ -175,21 +179,50 @@ flops) and 34 clamps. With their read multiplexers these take about 300 um2
 of the 790 um2 of strip above the tile, under 40%, which leaves room for the
 stream pins and the N loopbacks of the north row.
 
+As built
+~~~~~~~~
+
+The tile came out smaller than planned. Its trial placement at five word
+tracks held 12,978 cells after scan and the clock tree, so the outline that
+gives 52% is 68.424 x 58.440 um. The region's sizes follow from it, with
+three changes that the top's first layouts called for:
+
+================= ============ ===================== ==========================================
+item              planned      as built              reason
+================= ============ ===================== ==========================================
+tile              79 x 69 um   68.424 x 58.440 um    placed area after scan and the tree at 52%
+channel           10 um        9.768 um              the nearest origin below 10 um that puts
+                                                     the tile pins on their tracks
+spine             25 um        24.984 um             row grid
+north strip       10 um        13.260 um             the stream out units spilled into the
+                                                     channels at 10 um
+side margins      2 um         6.912 um W, 6.744 E   a seventh bump column, so that every tile
+                                                     column has a VDD_FAB bump beside it
+south margin      2 um         2.016 um              row grid
+region            350 x 175 um 316.656 x 157.140 um  aspect 2.015
+================= ============ ===================== ==========================================
+
+    width  = 6.912 + 4 x 68.424 + 3 x 9.768 + 6.744 = 316.656 um
+
+    height = 2.016 + 58.440 + 24.984 + 58.440 + 13.260 = 157.140 um
+
+The top route record gives the runs behind each change.
+
 Tile placement
 ~~~~~~~~~~~~~~
 
 ============== ========== ==================== ============
-instance       row        nominal lower left   orientation
+instance       row        lower left as built  orientation
                           (um)
 ============== ========== ==================== ============
-``u_tile_0``   north      (2, 96)              R0
-``u_tile_1``   north      (91, 96)             R0
-``u_tile_2``   north      (180, 96)            R0
-``u_tile_3``   north      (269, 96)            R0
-``u_tile_4``   south      (2, 2)               R180
-``u_tile_5``   south      (91, 2)              R180
-``u_tile_6``   south      (180, 2)             R180
-``u_tile_7``   south      (269, 2)             R180
+``u_tile_0``   north      (6.912, 85.440)      R0
+``u_tile_1``   north      (85.104, 85.440)     R0
+``u_tile_2``   north      (163.296, 85.440)    R0
+``u_tile_3``   north      (241.488, 85.440)    R0
+``u_tile_4``   south      (6.912, 2.016)       R180
+``u_tile_5``   south      (85.104, 2.016)      R180
+``u_tile_6``   south      (163.296, 2.016)     R180
+``u_tile_7``   south      (241.488, 2.016)     R180
 ============== ========== ==================== ============
 
 The south row is rotated by 180 degrees so that each tile's S edge, with its
@@ -240,7 +273,7 @@ reg_clk    middle channel, S edge    register port, frame buffer write side
 
 fab_clk enters at the middle channel and rises to the centre of the spine. A
 balanced tree along the spine runs to four column points, one under the
-service pins of each tile column (x = 41.5, 130.5, 219.5 and 308.5 um). Each
+service pins of each tile column (x = 41.1, 119.3, 197.5 and 275.7 um). Each
 column point feeds the clock gates of the two tiles in that column, which
 sit in the spine between them, and the top's fab_clk registers nearby. The S
 edges of the two tiles are 12.5 um above and below the spine's centre line,
@@ -262,9 +295,9 @@ of its clock
 =================================================== ========
 
 bus_clk runs from the spine's centre along the spine to stage 1, about a
-third of the way in from the west edge (x near 117 um), and to stage 2, a
-third of the way in from the east edge (x near 233 um). Both are about
-58 um from the entry. reg_clk runs to the register port and the frame
+third of the way in from the west edge (x near 106 um), and to stage 2, a
+third of the way in from the east edge (x near 211 um). Both are about
+53 um from the entry. reg_clk runs to the register port and the frame
 buffer's write side near the spine's centre. All clock trees of the top are
 on VDD_AON.
 
@@ -295,20 +328,24 @@ The tile-to-tile nets are plain wires with no always-on cell on them.
 Bumps
 ~~~~~
 
-Supply enters through bumps on a 50 um grid, seven sites to a row at
-x = 25, 75, ... 325 um.
+Supply enters through bumps on a 50 um grid, seven columns at x = 8.3,
+58.3, ... 308.3 um in three rows.
 
 ============ ========== ============================ =================
-bump row     y (um)     rails, alternating           bumps
+bump row     y (um)     rails, alternating from W    bumps
 ============ ========== ============================ =================
-north row    133.5      VDD_FAB, VSS                 4 VDD_FAB, 3 VSS
-spine        83.5       VSS, VDD_AON                 4 VSS, 3 VDD_AON
-south row    33.5       VDD_FAB, VSS                 4 VDD_FAB, 3 VSS
+north row    122.9      VDD_FAB, VSS                 4 VDD_FAB, 3 VSS
+spine        72.9       VSS, VDD_AON                 4 VSS, 3 VDD_AON
+south row    22.9       VDD_FAB, VSS                 4 VDD_FAB, 3 VSS
 ============ ========== ============================ =================
 
-Neighbouring rows start on opposite rails, so each supply bump has a VSS
-bump 50 um away in both directions. Each supply has a bump every 100 um
-along its row.
+Each supply bump then has a VSS bump 50 um away in both directions, and
+each supply has a bump every 100 um along its row. The spine row sits on
+the spine's centre line and the others 50 um above and below it. Each 16 um
+pad feeds the M9 straps under it (at 4 points for a VDD_AON bump and at 8
+for the others), and
+``bumps.csv`` of the floorplan stage lists them for the sign-off
+configuration.
 
 Grid
 ~~~~

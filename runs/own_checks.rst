@@ -3,13 +3,15 @@ Own checks on the routed region
 
 These runs hold the routed region to the checks that the sign-off command
 does not make. Every figure below was measured on the final stage of both
-levels: the tile's ``final.v`` and ``final.odb`` with its extracted SPEF
-(written at 05:46), and the top's ``final.v`` and ``final.odb`` with its SS
-and FF SPEF files (written at 05:50 and 05:51 on the same day). The make
-targets are in ``scripts/signoff_checks.mk``. They take the final files
-whenever a level has them, and the clock tree stage with parasitics
+levels as the flow at commit ab06a9b builds them: the tile's ``final.v`` and
+``final.odb`` with its extracted SPEF, and the top's ``final.v`` and
+``final.odb`` with its SS and FF SPEF files. The make targets are in
+``scripts/signoff_checks.mk`` and ``scripts/checks.mk``. They take the final
+files whenever a level has them, and the clock tree stage with parasitics
 estimated from its placement before that (``OWN_TILE_STAGE`` and
-``OWN_TOP_STAGE`` choose).
+``OWN_TOP_STAGE`` choose). The scan shift simulation reads the placed,
+stitched netlists (``3_3_place``), since the later stages only add clock and
+repair buffers to the chains.
 
 Flat timing
 -----------
@@ -22,56 +24,52 @@ mode over register-to-register paths, in ps:
 ====== ============ =========== ============ ===========
 mode   setup at SS  hold at SS  setup at FF  hold at FF
 ====== ============ =========== ============ ===========
-func   +33.1        +23.6       +401.3       +8.9
-off    +33.1        +23.6       +401.3       +8.9
-shift  +279.5       +23.6       +566.4       +8.9
+func   +46.9        +20.6       +413.2       +8.9
+off    +46.9        +20.6       +413.2       +8.9
+shift  +252.2       +20.6       +562.1       +8.9
 ====== ============ =========== ============ ===========
 
-Over all paths the figures are the same except at SS hold, where a port
-path sets +18.6 ps in each mode. The port budgets count from the mean
-arrival over every register of their clock, and in the flat design that
-mean takes in the tiles' registers, so port paths are shown here but judged
-at each level alone.
+Over all paths the figures are the same except for port paths, which set
++36.4 ps at SS setup in func and off and +4.5 ps at FF hold in every mode.
+The port budgets count from the mean arrival over every register of their
+clock, and in the flat design that mean takes in the tiles' registers, so
+port paths are shown here but judged at each level alone.
 
 The links between tiles, worst in the functional mode:
 
 =================== =========== ==========================================================
 links               slack ps    worst path
 =================== =========== ==========================================================
-channel, setup SS   +127.1      ``u_tile_7`` E word track 3 into ``u_tile_6`` N word out
-spine, setup SS     +115.0      ``u_tile_3`` S word track 0 into ``u_tile_7`` N word out
-loopback, setup SS  +155.4      ``u_tile_3`` E word track 2 back into its E control out
-channel, hold FF    +54.6       ``u_tile_2`` E nibble track 7 into ``u_tile_3``
-spine, hold FF      +64.0       ``u_tile_7`` S nibble track 2 into ``u_tile_3``
-loopback, hold FF   +64.9       ``u_tile_4`` E nibble track 2 back into its W side
+channel, setup SS   +130.7      ``u_tile_2`` W word track 2 into ``u_tile_1`` E word out
+spine, setup SS     +121.9      ``u_tile_2`` S word track 3 into ``u_tile_6`` S control out
+loopback, setup SS  +165.5      ``u_tile_0`` N word track 1 back into its N control out
+channel, hold FF    +54.8       ``u_tile_1`` E nibble track 5 into ``u_tile_2``
+spine, hold FF      +72.8       ``u_tile_4`` S word track 0 into ``u_tile_0``
+loopback, hold FF   +67.3       ``u_tile_4`` E nibble track 4 back into its S side
 =================== =========== ==========================================================
 
 The spine crossing is the longest hop, as the plan expects, and it keeps
-115 ps at SS. The tile clock pins, taken at the midpoint of early and late
-arrival at the first cell inside each tile, lie within 11.4 ps of each
-other at SS and 11.0 ps at FF, against the 20 ps budget. The tile's own
-tree adds 150.6 ps at SS, which puts the tiles' registers 18.8 ps after the
-top's fab_clk registers at SS and 1.7 ps after them at FF.
+122 ps at SS. The tile clock pins, taken at the midpoint of early and late
+arrival at the first cell inside each tile, lie within 6.3 ps of each other
+at SS and 6.1 ps at FF, against the 20 ps budget. Tiles 1 and 5, the
+column nearest the clock entry, are the early pair.
 
 Isolation
 ---------
 
 The check reads the fabric domain from the power intent and follows every
-output of the eight tiles in the top's final netlist. It fails with 103
-faults:
+output of the eight tiles in the top's final netlist:
 
-- 24 of the 168 clamps are gone, rebuilt by timing repair into other cells.
-  They are 19 scan clamps, the ready clamp of all four streams and the
-  valid clamp of stream 3.
-- 83 tile outputs reach another always-on cell before any clamp, mostly
-  hold, slew and rebuffering buffers of repair, and the cells that took the
-  place of the lost clamps.
-- 19 clamps were resized to LVT or SLVT cells.
+.. code-block:: text
 
-Every clamp enable that remains comes from ``u_power_ctrl.clamp``, and no
-always-on cell sits on a tile-to-tile net. The clamps and the nets from the
-tiles to them need ``set_dont_touch`` in the top's flow before repair. The
-synthesized top passes the same check with 168 clamps.
+   PD_FAB: 8 tiles, the rest of fic_top in PD_AON
+   tile outputs followed: 7200, clamps reached: 168
+   clamps: 168 of 168, enabled from u_power_ctrl.clamp$_DFFE_PP_
+   isolation check passed
+
+The flow now marks the 168 clamps and the nets between the tiles and them
+``set_dont_touch`` before repair. The previous layout had lost 24 clamps
+to repair and failed with 103 faults.
 
 Power-off simulation
 --------------------
@@ -84,9 +82,19 @@ the join mask, writes frames while the fabric is off, reloads with the
 fabric reset released in the same write as the clock enables, powers down
 and reloads again. No output was unknown at 1,942 samples,
 ``stream_in{k}_ready`` and ``stream_out{k}_valid`` stayed 0, and 827 bus
-words left two edges after they entered. The rebuilt clamps still gate
-their tile outputs, which is why this passes while the isolation check
-does not.
+words left two edges after they entered.
+
+Scan shift and reset
+--------------------
+
+All 40 chains of the placed top, with the tile's placed netlist under each
+instance, were loaded and unloaded at once in test mode. Each tile chain
+holds 451 or 452 flops, the top's five fab_clk chains 569 or 570, the
+bus_clk chain 578 and the two reg_clk chains 376 and 377. Every chain
+shifted with 0 mismatches and 0 unknown bits (``SCAN SHIFT PASS: 40
+chains``). The four-state reset simulation passed on the top's RTL and on
+its synthesized netlist, with no control output unknown at 935 samples
+after the release.
 
 Targets
 -------
@@ -94,28 +102,27 @@ Targets
 ==================================== ==================== ============== ======
 figure                               measured             target         result
 ==================================== ==================== ============== ======
-tile utilization, routed             57.9%                52% +-3%       fail
+tile utilization after the tree      52.0%                52% +-3%       pass
 tile outline                         68.424 x 58.440 um   10 um wider    pass
 tile pins, sides and layers          as planned           N/S M5, E/W M4 pass
-tile SLVT share                      18.2%                28% at most    pass
-top SLVT share                       3.1%                 28% at most    pass
-region SLVT share                    15.8%                28% at most    pass
-region outline and aspect            316.386 x 157.140 um about 2:1      pass
-                                     (2.01)
-channels                             10.200 um            10 um at most  fail
+tile SLVT share after the tree       19.4%                28% at most    pass
+top SLVT share                       4.0%                 28% at most    pass
+region SLVT share                    16.9%                28% at most    pass
+region outline and aspect            316.656 x 157.140 um about 2:1      pass
+                                     (2.015)
+channels                             9.768 um             10 um at most  pass
+spine                                y = 60.456 to 85.440 as planned     pass
 tile rows, columns and orientation   as planned           as planned     pass
-bus and stream pins                  as planned           as planned     pass
-south pins on M3                     106                  none, M5       fail
-south pins out of their channel      46 more              none           fail
+bus, stream and south pins           as planned           as planned     pass
 supplies of tiles and clamps         none wrong           power plan     pass
-tile clock pin skew SS, FF (ps)      11.4, 11.0           20 at most     pass
+tile clock pin skew SS, FF (ps)      6.3, 6.1             20 at most     pass
 ==================================== ==================== ============== ======
 
-The tile sits at 52.2% after the clock tree, and the routed tile grew by
-17% in cells through port buffers and repair. The top's south pins put the
-register port in the west channel and all scan pins in the east one, where
-the plan puts the register port with the clocks in the middle channel and
-splits the scan pins between west and east.
+The region's cell count and SLVT share are taken with the tile after its
+clock tree (12,978 cells) and the top's final stage (20,630 cells), so the
+region count of 124,454 leaves out the tile's growth in routing. The routed
+tile has 15,216 cells and an SLVT share of 23.1% (tile sign-off), which
+gives about 142,900 cells for the region.
 
 Seen to fail
 ------------
@@ -136,9 +143,15 @@ check-targets-bad   SLVT swaps, removed cells, pins moved off their side and lay
                     a square tile, a mirrored south tile, a tile out of its
                     column, stray top pins, a clamp on VDD_FAB, a late tile clock
                     and a taller region
+check-scan-top-bad  the scan-output clamp of tile 0's first chain held enabled in
+                    test mode, and a cut in the top's chain 32
 =================== ==============================================================
 
-All four refused their inputs with every expected text. With four threads
-the runs took 88 s for flat timing in three modes, 1 s for isolation, 2 s
-for the power-off simulation and 5 s for both target checks. The bad
-targets took 32 s, 2 s, 2 s and 13 s.
+All five refused their inputs with every expected text on the layout above.
+The target check's bad inputs had stopped working in two ways since the
+last record, and were mended before this run. The tile's bad databases for the target check were made
+from the final stage while the check reads the clock tree stage, so the
+check read the good tile and passed, and the top's bad clamp could not be
+moved to VDD_FAB since the flow now keeps the clamps untouched. With four
+threads the good runs took under a minute each, flat timing the longest
+(45 s for three modes).

@@ -185,9 +185,10 @@ OWN_TOP_TARGETS_SPEF = $(if $(filter final,$(OWN_TOP_STAGE)),$(OWN_TOP_SPEF_SS) 
 # from which the outline is sized; growth in routing is recorded with the
 # routed run.
 TARGETS_TILE_STAGE ?= 4_cts
+TARGETS_TILE_DB    ?= $(TILE_BUILD)/$(TARGETS_TILE_STAGE).odb
 
 check-targets-tile:
-	$(call check_targets,tile,fic_tile $(TARGETS_TILE_STAGE),$(TILE_BUILD)/$(TARGETS_TILE_STAGE).odb,$(TARGETS_WORK)/tile.figures,$(TARGETS_WORK)/tile.log)
+	$(call check_targets,tile,fic_tile $(TARGETS_TILE_STAGE),$(TARGETS_TILE_DB),$(TARGETS_WORK)/tile.figures,$(TARGETS_WORK)/tile.log)
 
 # The region's threshold mix needs the tile's cell count, which the tile's
 # check writes whether or not the tile meets its own targets.
@@ -204,17 +205,17 @@ break_targets = BREAK_LEVEL=$(1) BREAK_PART=$(2) BREAK_DB=$(3) BREAK_OUTPUT=$(OW
 
 check-targets-bad:
 	@rm -rf $(OWN_BAD)/targets && mkdir -p $(OWN_BAD)/targets
-	@$(call break_targets,tile,faults,$(OWN_TILE_DB))
-	@$(call break_targets,tile,outline,$(OWN_TILE_DB))
+	@$(call break_targets,tile,faults,$(TARGETS_TILE_DB))
+	@$(call break_targets,tile,outline,$(TARGETS_TILE_DB))
 	@$(call break_targets,top,faults,$(OWN_TOP_DB))
 	@$(call break_targets,top,outline,$(OWN_TOP_DB))
-	$(call expect_faults,check-targets-tile OWN_TILE_DB=$(OWN_BAD)/targets/tile_faults.odb TARGETS_WORK=$(OWN_BAD)/targets/tile_faults, \
+	$(call expect_faults,check-targets-tile TARGETS_TILE_DB=$(OWN_BAD)/targets/tile_faults.odb TARGETS_WORK=$(OWN_BAD)/targets/tile_faults, \
 		$(OWN_BAD)/targets/tile_faults.log,tile SLVT share;FAIL utilization;e_word_in[0] is on M6;n_word_out[0] is on side W;scan_en is on side N)
-	$(call expect_faults,check-targets-tile OWN_TILE_DB=$(OWN_BAD)/targets/tile_outline.odb TARGETS_WORK=$(OWN_BAD)/targets/tile_outline, \
+	$(call expect_faults,check-targets-tile TARGETS_TILE_DB=$(OWN_BAD)/targets/tile_outline.odb TARGETS_WORK=$(OWN_BAD)/targets/tile_outline, \
 		$(OWN_BAD)/targets/tile_outline.log,is not the planned;wider than high)
-	$(call expect_faults,check-targets-top OWN_TILE_DB=$(OWN_BAD)/targets/tile_faults.odb OWN_TOP_DB=$(OWN_BAD)/targets/top_faults.odb \
+	$(call expect_faults,check-targets-top TARGETS_TILE_DB=$(OWN_BAD)/targets/tile_faults.odb OWN_TOP_DB=$(OWN_BAD)/targets/top_faults.odb \
 		TARGETS_WORK=$(OWN_BAD)/targets/top_faults,$(OWN_BAD)/targets/top_faults.log,top SLVT share;region SLVT share;u_tile_6 is placed MX; \
-		between u_tile_1 and u_tile_2 is 16.200 um;u_tile_2 and u_tile_6 are not in one column;bus_in[0] at y 10.000 is not within the spine; \
+		the channel between u_tile_1 and u_tile_2 is;u_tile_2 and u_tile_6 are not in one column;bus_in[0] at y 10.000 is not within the spine; \
 		stream_in0_data[0] is on side S;fab_pgood is on M3;bus_clk at x;the top's own scan pins split; \
 		u_clamp_stream_0.gen_bit[0].u_and/VDD is on VDD_FAB;skew between tile clock pins)
 	$(call expect_faults,check-targets-top OWN_TOP_DB=$(OWN_BAD)/targets/top_outline.odb TARGETS_WORK=$(OWN_BAD)/targets/top_outline, \

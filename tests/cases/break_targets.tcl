@@ -114,6 +114,8 @@ if {$level eq "top"} {
             break
         }
     }
+    # the flow keeps the clamps untouched, which also bars a new connection
+    $clamp setDoNotTouch 0
     [$clamp findITerm VDD] connect [$block findNet VDD_FAB]
 
     # six buffers in front of the clock pin of u_tile_5
