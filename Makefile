@@ -16,3 +16,19 @@ CI_TARGETS = function-tile function-top ci-tile equivalence-tile early-tile earl
 
 ci:
 	@scripts/ci.sh $(CI_TARGETS)
+
+# Both levels from a clean checkout to GDS, the tile first since the top
+# reads its views, each level's whole sign-off, then the own checks with
+# their bad inputs. Every target runs after a failure, and the count closes
+# the run. Only SIGNOFF PASS in both sign-off logs means signed off.
+.PHONY: signoff own-checks
+OWN_CHECKS = check-scan-tile check-scan-tile-bad check-reset-x-tile check-reset-x-tile-bad \
+	check-scan-top check-scan-top-bad check-reset-x-top check-reset-x-top-bad \
+	flat-timing flat-timing-bad check-isolation check-isolation-bad check-power-off check-power-off-bad \
+	check-targets-tile check-targets-top check-targets-bad
+
+own-checks:
+	@scripts/ci.sh $(OWN_CHECKS)
+
+signoff:
+	@scripts/ci.sh tile-gds tile-views tile-signoff top-gds top-reports top-signoff $(OWN_CHECKS)

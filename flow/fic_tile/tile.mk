@@ -131,7 +131,9 @@ $(TILE_VIEWS)/fic_tile_%.lib: $(TILE_BUILD)/final.odb $(TILE_VIEWS)/sdc/func.sdc
 		|| { tail -20 $(TILE_LOGS)/views_$*.log; exit 1; }
 
 # whole sign-off, one at a time on the machine
+# TILE_SIGNOFF_FLAGS=--record keeps its figures
+TILE_SIGNOFF_FLAGS ?=
 tile-signoff: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def
-	signoff run -j $(THREADS) signoff/fic_tile.toml --out build/signoff/fic_tile
+	signoff run -j $(THREADS) signoff/fic_tile.toml $(TILE_SIGNOFF_FLAGS) --out build/signoff/fic_tile
 
 FORCE:
