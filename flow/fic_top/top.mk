@@ -47,7 +47,7 @@ endef
 
 $(eval $(call top_stage,2_floorplan,synth.v,flow/lib/floorplan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/bumps.tcl flow/lib/scan_swap.tcl))
 $(eval $(call top_stage,3_1_place1,2_floorplan.odb,flow/lib/place1.tcl))
-$(eval $(call top_stage,3_2_stitch,3_1_place1.odb,$(TOP_FLOW)/scan_stitch.tcl))
+$(eval $(call top_stage,3_2_stitch,3_1_place1.odb,flow/lib/scan_stitch.tcl))
 $(eval $(call top_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/report.tcl))
 $(eval $(call top_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TOP_FLOW)/clock.tcl flow/lib/report.tcl))
 
@@ -91,9 +91,9 @@ $(TOP_BUILD)/final_%.spef: $(TOP_BUILD)/final.odb $(TOP_FLOW)/report_routed.tcl 
 # inputs here, never targets, so that the top does not start the tile's flow.
 TOP_TILE_GDS ?= build/fic_tile/final.gds
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb $(TOP_FLOW)/gds_merge.py
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb flow/lib/gds_merge.py
 	@test -f $(TOP_TILE_GDS) || { echo "no tile GDS at $(TOP_TILE_GDS): build the tile first"; exit 1; }
-	klayout -zz -r $(TOP_FLOW)/gds_merge.py -rd design=fic_top -rd source=$< -rd out=$@ \
+	klayout -zz -r flow/lib/gds_merge.py -rd design=fic_top -rd source=$< -rd out=$@ \
 		-rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(TOP_TILE_VIEWS)/fic_tile.lef" \
 		-rd cells="$(KIT_GDS)" -rd block=fic_tile -rd block_gds=$(TOP_TILE_GDS) \
 		> $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
@@ -120,10 +120,10 @@ top-bumps-check: $(TOP_BUILD)/2_floorplan.odb
 # layout picture for the documents
 top-picture: doc/images/fic_top.png
 
-doc/images/fic_top.png: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
+doc/images/fic_top.png: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb flow/lib/picture.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_TILE_LEF=$(TOP_TILE_VIEWS)/fic_tile.lef \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_BLOCK_LEFS=$(TOP_TILE_VIEWS)/fic_tile.lef \
 		PICTURE_FILE=$(TOP_BUILD)/fic_top.png PICTURE_WIDTH=560 \
-		openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+		openroad -exit flow/lib/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 		|| { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	cp $(TOP_BUILD)/fic_top.png $@

@@ -1,7 +1,12 @@
 # Layout picture of a level's final DEF, for the documents
 source [file join [file dirname [info script]] kit.tcl]
+# cells and hard blocks
+set lefs $kit(cell_lefs)
+if {[info exists ::env(PICTURE_BLOCK_LEFS)]} {
+    lappend lefs {*}$::env(PICTURE_BLOCK_LEFS)
+}
 read_lef $kit(tech_lef)
-foreach lef $kit(cell_lefs) {
+foreach lef $lefs {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)

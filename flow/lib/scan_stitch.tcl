@@ -1,8 +1,25 @@
-# Scan stitch by location: equal chains, each in its own band of the core
+# Scan stitch by location: chains by scan clock and port bit, each in its own band of the core
 source [file join [file dirname [info script]] session.tcl]
 load_stage 3_1_place1 ss
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# level settings
+# A level with a single scan clock may give only scan_clock and scan_chains,
+# and its chains then take scan port bits 0 upwards.
+if {![info exists scan_chain_ports]} {
+    set bits {}
+    for {set bit 0} {$bit < $scan_chains} {incr bit} {
+        lappend bits $bit
+    }
+    set scan_chain_ports [dict create $scan_clock $bits]
+}
+if {![info exists scan_chain_return]} {
+    set scan_chain_return 1
+}
+if {![info exists scan_report_line]} {
+    set scan_report_line {chain %1$d: %2$d flops, %4$s to %5$s, clock %3$s}
+}
 
 # Port that clocks a pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
@@ -37,47 +54,62 @@ proc clock_root {iterm} {
     return ""
 }
 
+proc flop_clock {inst} {
+    set clock_pin [lindex [lmap pin [$inst getITerms] {
+        expr {[[$pin getMTerm] getSigType] eq "CLOCK" ? $pin : [continue]}
+    }] 0]
+    return [clock_root $clock_pin]
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# scan flops and their clock
-set flops {}
+# scan flops by clock
+set domains [dict create]
 foreach inst [$block getInsts] {
     if {[$inst findITerm $kit(scan_input)] eq "NULL"} {
         continue
     }
-    set clock_pin [lindex [lmap pin [$inst getITerms] {
-        expr {[[$pin getMTerm] getSigType] eq "CLOCK" ? $pin : [continue]}
-    }] 0]
-    set root [clock_root $clock_pin]
-    if {$root ne $scan_clock} {
-        error "[$inst getName] is clocked from '$root', not $scan_clock"
+    set clock [flop_clock $inst]
+    if {![dict exists $scan_chain_ports $clock]} {
+        error "[$inst getName] is clocked from '$clock', which has no scan chain"
     }
     lassign [centre $inst] x y
-    lappend flops [list $inst $x $y]
+    dict lappend domains $clock [list $inst $x $y]
 }
 
-# Order of one band: up its west half and down its east half, in strips
-# of a few rows taken in alternating directions, so that the chain starts
-# and ends at the south edge.
-proc band_order {band strip} {
-    set xs [lsort -integer [lmap flop $band {lindex $flop 1}]]
-    set middle [lindex $xs [expr {[llength $xs] / 2}]]
-    set west {}
-    set east {}
-    foreach flop $band {
-        lassign $flop inst x y
-        set key [list [expr {$y / $strip}] $x $inst]
-        if {$x < $middle} {
-            lappend west $key
-        } else {
-            lappend east $key
+# Order of one band, in strips of a few rows taken in alternating
+# directions. A returning chain goes up the west half of its band and down
+# the east half, so that it starts and ends at the south edge. Any other
+# chain crosses its band once from south to north.
+proc band_order {band strip return} {
+    if {$return} {
+        set xs [lsort -integer [lmap flop $band {lindex $flop 1}]]
+        set middle [lindex $xs [expr {[llength $xs] / 2}]]
+        set west {}
+        set east {}
+        foreach flop $band {
+            lassign $flop inst x y
+            set key [list [expr {$y / $strip}] $x $inst]
+            if {$x < $middle} {
+                lappend west $key
+            } else {
+                lappend east $key
+            }
         }
+        set halves [list $west increasing $east decreasing]
+    } else {
+        set whole [lmap flop $band {
+            lassign $flop inst x y
+            list [expr {$y / $strip}] $x $inst
+        }]
+        set halves [list $whole increasing]
     }
+
     set order {}
-    foreach {half direction} [list $west increasing $east decreasing] {
+    foreach {half direction} $halves {
         set rows [dict create]
         foreach key $half {
             dict lappend rows [lindex $key 0] $key
@@ -95,12 +127,22 @@ proc band_order {band strip} {
     return $order
 }
 
-# A chain must not end on a flop that samples an input port directly, such
-# as the first stage of the reset pipeline.
-proc samples_port {flop} {
+# A chain must not end on a synchronizer's first stage, a flop whose D comes
+# straight from a port or from a flop of another clock.
+proc first_stage {flop} {
     global kit
     set net [[$flop findITerm $kit(scan_data)] getNet]
-    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm $kit(scan_input)] eq "NULL"} {
+        return 0
+    }
+    return [expr {[flop_clock [$driver getInst]] ne [flop_clock $flop]}]
 }
 
 proc output_net {flop} {
@@ -115,60 +157,63 @@ proc output_net {flop} {
 }
 
 set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set flops [lsort -integer -index 1 $flops]
-set total [llength $flops]
 set summary {}
 lassign $kit(buffer) buffer_cell buffer_input buffer_output
 set buffer_master [$db findMaster $buffer_cell]
 
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $total / $scan_chains}]
-    set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
-    set order [band_order [lrange $flops $first $last] $strip]
-    if {[samples_port [lindex $order end]]} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-    }
+dict for {clock bits} $scan_chain_ports {
+    set flops [lsort -integer -index 1 [dict get $domains $clock]]
+    set total [llength $flops]
+    set chains [llength $bits]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set bit [lindex $bits $chain]
+        set first [expr {$chain * $total / $chains}]
+        set last  [expr {($chain + 1) * $total / $chains - 1}]
+        set order [band_order [lrange $flops $first $last] $strip $scan_chain_return]
+        for {set tail [expr {[llength $order] - 1}]} {[first_stage [lindex $order $tail]]} {incr tail -1} {}
+        set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
-        $scan_in connect $previous
-    }
-    foreach flop $order {
-        set pin [$flop findITerm $kit(scan_input)]
-        if {[$pin getNet] ne "NULL"} {
-            $pin disconnect
+        set scan_in [$block findBTerm "scan_in\[$bit\]"]
+        set previous [$scan_in getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in_$bit"]
+            $scan_in connect $previous
         }
-        $pin connect $previous
-        set previous [output_net $flop]
-    }
+        foreach flop $order {
+            set pin [$flop findITerm $kit(scan_input)]
+            if {[$pin getNet] ne "NULL"} {
+                $pin disconnect
+            }
+            $pin connect $previous
+            set previous [output_net $flop]
+        }
 
-    # The scan output is a constant in the RTL: its driver is taken over by
-    # the chain, or replaced by a buffer if it is no buffer.
-    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver [$port_net getFirstOutput]
-    set inputs {}
-    if {$driver ne "NULL"} {
-        set inputs [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-    }
-    if {[llength $inputs] == 1} {
-        set input [lindex $inputs 0]
-        $input disconnect
-        $input connect $previous
-    } else {
+        # The scan output is a constant in the RTL: its driver is taken over by
+        # the chain, or replaced by a buffer if it is no buffer.
+        set port_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+        set driver [$port_net getFirstOutput]
+        set inputs {}
         if {$driver ne "NULL"} {
-            $driver disconnect
+            set inputs [lmap pin [[$driver getInst] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
         }
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-        [$buffer findITerm $buffer_input] connect $previous
-        [$buffer findITerm $buffer_output] connect $port_net
-        lassign [centre [lindex $order end]] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        if {[llength $inputs] == 1} {
+            set input [lindex $inputs 0]
+            $input disconnect
+            $input connect $previous
+        } else {
+            if {$driver ne "NULL"} {
+                $driver disconnect
+            }
+            set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+            [$buffer findITerm $buffer_input] connect $previous
+            [$buffer findITerm $buffer_output] connect $port_net
+            lassign [centre [lindex $order end]] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        lappend summary [format $scan_report_line $bit [llength $order] $clock \
+            [[lindex $order 0] getName] [[lindex $order end] getName]]
     }
-    lappend summary [format "chain %d: %d flops, %s to %s, clock %s" $chain [llength $order] \
-        [[lindex $order 0] getName] [[lindex $order end] getName] $scan_clock]
 }
 set report [open $flow(reports)/scan_chains.rpt w]
 puts $report [join $summary \n]
