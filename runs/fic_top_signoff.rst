@@ -98,10 +98,12 @@ to runs/signoff.csv, so the next run compares them.
 Failed or unchecked
 -------------------
 
-- structure: 19 outputs of the register port (``reg_rdata[31:16]`` and
-  ``reg_rdata[7:5]``) are constant by the RTL, and the configuration lists
-  no reason for them.
-- crossings: the shift-mode crossing entry for the three reset pins matches
-  nothing, because shift mode is not searched for crossings.
+That run left structure and crossings open. The configuration now lists
+the 19 constant read bits (``reg_rdata[31:16]`` and ``reg_rdata[7:5]``,
+which no register of the address map holds) with that reason, and drops the
+shift-mode crossing entry of the three reset pins, since shift mode is not
+searched for crossings. Both checks then passed alone on the same layout,
+and the release run (``release_signoff``) gives SIGNOFF PASS.
+
 - DRC ran on 103 of the 512 windows of 10 um, as sign-off samples them.
 - The top is timed on the tile's Liberty views, not flat.
