@@ -31,4 +31,4 @@ own-checks:
 	@scripts/ci.sh $(OWN_CHECKS)
 
 signoff:
-	@scripts/ci.sh tile-gds tile-views tile-signoff top-gds top-reports top-signoff $(OWN_CHECKS)
+	@scripts/ci.sh tile-gds tile-views tile-signoff top-gds top-reports top-views top-signoff $(OWN_CHECKS)

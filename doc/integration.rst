@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The region is delivered as one hard block, ``fic_top``, about 350 x 175 um,
+The region is delivered as one hard block, ``fic_top``, 316.656 x 157.140 um,
 with its eight tiles inside. It uses M1 to M7 for signals and M8 and M9 for
 its own power grid, and it takes its supplies from bumps placed over it. The
 chip routes only to the region's edge pins, whose positions and layers are
@@ -118,7 +118,10 @@ opened by ``scan_en``, and the clamps on the tile chains are open.
 Hand-off views
 --------------
 
-The project's Makefile builds these views from a clean checkout.
+The project's Makefile builds these views from a clean checkout
+(``make signoff``). The GDS, DEF, netlist and SPEF files are the top's
+final stage in ``build/fic_top``, and the LEF and Liberty files are in
+``build/fic_top/views`` (``make top-views``).
 
 =========== ======================================================= ===========================
 view        contents                                                corners or modes
@@ -126,11 +129,17 @@ view        contents                                                corners or m
 GDS         the region with the eight tiles merged in, up to M9
 LEF         outline, signal pins with their layers, obstructions
             on M1 to M7, VDD_FAB, VDD_AON and VSS pins on M9
-Liberty     timing model of ``fic_top`` at its pins                 SS 0.63 V 100 C, FF 0.77 V
-                                                                    0 C
+Liberty     timing model of ``fic_top`` at its pins, written        SS 0.63 V 100 C, TT, FF
+            from the func constraints without driving cells or      0.77 V 0 C, one session a
+            derates                                                 corner
 netlist     final Verilog of ``fic_top`` and of ``fic_tile``,
             which it instantiates eight times
-SPEF        extracted parasitics of the top and of the tile         maximum RC, minimum RC
+SPEF        extracted parasitics of the top and of the tile         SS, TT and FF, from one set
+                                                                    of RC rules
 SDC         constraints of the top, in ps and fF                    func, off, shift
 UPF         the two domains, the shared ground and the clamps
 =========== ======================================================= ===========================
+
+The timing model leaves out the top's path exceptions that name ``-to`` or
+``-through`` points, such as the crossings' maximum delays, so at the pins
+it can be tighter than the region itself.

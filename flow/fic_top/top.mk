@@ -104,6 +104,23 @@ TOP_SIGNOFF_FLAGS ?=
 top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds top-bumps-check
 	signoff run -j $(THREADS) signoff/fic_top.toml $(TOP_SIGNOFF_FLAGS) --out build/signoff/fic_top
 
+# hand-off views of the routed top, one corner a session, timed as the
+# tile's are, without a driving cell on the clock ports and without derates
+TOP_VIEWS = $(TOP_BUILD)/views
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/fic_top.lef $(TOP_VIEWS)/fic_top_ss.lib $(TOP_VIEWS)/fic_top_tt.lib $(TOP_VIEWS)/fic_top_ff.lib
+
+$(TOP_VIEWS)/fic_top.lef: $(TOP_VIEWS)/fic_top_ss.lib
+
+$(TOP_VIEWS)/sdc/func.sdc: $(TOP_SDC_ALL)
+	@mkdir -p $(@D)
+	for file in $^; do grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' $$file > $(@D)/$$(basename $$file); done
+
+$(TOP_VIEWS)/fic_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_%.spef $(TOP_VIEWS)/sdc/func.sdc flow/lib/views.tcl
+	$(TOP_SESSION) FLOW_SDC=$(TOP_VIEWS)/sdc/func.sdc VIEW_CORNER=$* VIEW_SPEF=$(TOP_BUILD)/final_$*.spef \
+		$(call layout,flow/lib/views.tcl) > $(TOP_LOGS)/views_$*.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/views_$*.log; exit 1; }
+
 # static drop from the bumps at the peak workload, an estimate ahead of sign-off
 top-ir: $(TOP_BUILD)/final_tt.spef flow/fic_top/power_grid.tcl flow/fic_top/bumps.tcl
 	$(TOP_SESSION) $(call layout,$(TOP_FLOW)/power_grid.tcl) > $(TOP_LOGS)/power_grid.log 2>&1 \

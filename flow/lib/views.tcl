@@ -5,7 +5,11 @@ set views  $flow(results)/views
 set ::clock_tree_built 1
 load_stage final $corner
 set_propagated_clock [all_clocks]
-read_spef $flow(results)/spef/$design.spef
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_spef $flow(results)/spef/$design.spef
+}
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "ss"} {
