@@ -1,21 +1,24 @@
 Release sign-off run
 ====================
 
-``make signoff`` ran on a clean checkout of commit d6885d5, with an empty
+``make signoff`` ran on a clean checkout of commit 6002560, with an empty
 build folder and both sign-off runs recording their figures. It rebuilt
-the tile and the top from the RTL to GDS, wrote the tile's views, ran the
+the tile and the top from the RTL to GDS, wrote both levels' views, ran the
 whole sign-off of each level in the func, off and shift modes at SS, TT
 and FF, and then the 17 own checks with their bad inputs::
 
-    === tile-signoff passed in 921 s
+    === tile-signoff passed in 904 s
     SIGNOFF PASS fic_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-    === top-signoff passed in 1527 s
+    === top-signoff passed in 1365 s
     SIGNOFF PASS fic_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-    23 passed, 0 failed
+    24 passed, 0 failed
 
 The rebuilt stages matched the working tree's byte for byte (netlists, DEF
-files and SPEF of both levels), and the recorded figures equal those of
-the earlier whole runs, so ``runs/signoff.csv`` did not change.
+files and SPEF of both levels, and the top's Liberty views), and the
+recorded figures equal those of the earlier whole runs, so
+``runs/signoff.csv`` did not change. An earlier run of the same kind on
+commit d6885d5, before the top's views joined ``make signoff``, gave the
+same verdicts and figures with 23 of 23 targets.
 
 =================================== ============ ============ ============
 figure                              fic_tile     fic_top      limit

@@ -24,3 +24,5 @@ fic_top_route,2026-12-23,58d4abb-dirty,fic_top,route,50.0,0.0,8.4,0,0,3072.7,206
 fic_top_signoff,2026-12-23,58d4abb-dirty,fic_top,signoff,53.8,0.0,7.8,0,0,3072.7,20630,SIGNOFF OPEN in func off and shift at SS TT FF; open structure (constant reg_rdata bits) and crossings (shift-mode reset entry); drop 1.67% VDD_AON 1.08% VDD_FAB 1.51% VSS
 release_signoff,2026-12-23,d6885d5,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,make signoff on a clean checkout; SIGNOFF PASS in func off and shift at SS TT FF; drop 0.262%
 release_signoff,2026-12-23,d6885d5,fic_top,signoff,53.8,0.0,7.8,0,0,3072.7,20630,make signoff on a clean checkout; SIGNOFF PASS in func off and shift at SS TT FF; drop 1.67% VDD_AON 1.08% VDD_FAB 1.51% VSS; 23 of 23 build and own-check targets passed
+release_signoff,2026-12-23,6002560,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,make signoff on a clean checkout with both levels views; SIGNOFF PASS in func off and shift at SS TT FF; drop 0.262%
+release_signoff,2026-12-23,6002560,fic_top,signoff,53.8,0.0,7.8,0,0,3072.7,20630,make signoff on a clean checkout with both levels views; SIGNOFF PASS in func off and shift at SS TT FF; drop 1.67% VDD_AON 1.08% VDD_FAB 1.51% VSS; 24 of 24 targets passed
