@@ -57,9 +57,10 @@ set scan_chain_ports {
     bus_clk {37}
     reg_clk {38 39}
 }
-# Each chain crosses its band once from south to north, and the chain report
-# names it by its scan port bit.
-set scan_chain_return 0
+# Each chain runs as a short tour of its band from its scan_in pin to its
+# scan_out pin, both on the south edge. The chain report names it by its
+# scan port bit.
+set scan_chain_order tour
 set scan_report_line {scan_in[%1$d]: %2$d flops on %3$s, %4$s to %5$s}
 set scan_enable_fanout 64
 

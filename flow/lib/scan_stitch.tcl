@@ -17,6 +17,12 @@ if {![info exists scan_chain_ports]} {
 if {![info exists scan_chain_return]} {
     set scan_chain_return 1
 }
+if {![info exists scan_chain_order]} {
+    set scan_chain_order strips
+}
+if {$scan_chain_order ni {strips tour}} {
+    error "scan_chain_order is '$scan_chain_order', not strips or tour"
+}
 if {![info exists scan_report_line]} {
     set scan_report_line {chain %1$d: %2$d flops, %4$s to %5$s, clock %3$s}
 }
@@ -127,6 +133,110 @@ proc band_order {band strip return} {
     return $order
 }
 
+# Order of one band as a short path from the scan_in pin through every flop
+# to the scan_out pin: nearest neighbour from the scan_in pin, then 2-opt
+# moves towards each point's ten nearest flops until none shortens the path.
+# Points are numbered 0 (scan_in), 1 to n (flops) and n + 1 (scan_out).
+proc tour_order {band start end} {
+    global tour_x tour_y
+    set count [llength $band]
+    set tour_x [list [lindex $start 0]]
+    set tour_y [list [lindex $start 1]]
+    foreach flop $band {
+        lassign $flop inst x y
+        lappend tour_x $x
+        lappend tour_y $y
+    }
+    lappend tour_x [lindex $end 0]
+    lappend tour_y [lindex $end 1]
+    set last [expr {$count + 1}]
+
+    # nearest neighbour
+    set path {0}
+    set left {}
+    for {set point 1} {$point <= $count} {incr point} {
+        lappend left $point
+    }
+    set current 0
+    while {[llength $left] > 0} {
+        set best 0
+        set best_length [tour_length $current [lindex $left 0]]
+        for {set index 1} {$index < [llength $left]} {incr index} {
+            set length [tour_length $current [lindex $left $index]]
+            if {$length < $best_length} {
+                set best $index
+                set best_length $length
+            }
+        }
+        set current [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend path $current
+    }
+    lappend path $last
+
+    # nearest flops of every point
+    set near {}
+    for {set point 0} {$point <= $last} {incr point} {
+        set lengths {}
+        for {set other 1} {$other <= $count} {incr other} {
+            if {$other != $point} {
+                lappend lengths [list $other [tour_length $point $other]]
+            }
+        }
+        lappend near [lmap pair [lrange [lsort -integer -index 1 $lengths] 0 9] {lindex $pair 0}]
+    }
+
+    # 2-opt: edges a-b and c-d become a-c and b-d, with c near a
+    set position [lrepeat [expr {$last + 1}] 0]
+    for {set index 0} {$index <= $last} {incr index} {
+        lset position [lindex $path $index] $index
+    }
+    for {set pass 0} {$pass < 1000} {incr pass} {
+        set moves 0
+        for {set a 0} {$a <= $last} {incr a} {
+            foreach c [lindex $near $a] {
+                set i [lindex $position $a]
+                set j [lindex $position $c]
+                set ac [tour_length $a $c]
+                if {$j > $i + 1} {
+                    set b [lindex $path [expr {$i + 1}]]
+                    set d [lindex $path [expr {$j + 1}]]
+                    set first [expr {$i + 1}]
+                    set final $j
+                } elseif {$j < $i - 1 && $j > 0} {
+                    set b [lindex $path [expr {$i - 1}]]
+                    set d [lindex $path [expr {$j - 1}]]
+                    set first $j
+                    set final [expr {$i - 1}]
+                } else {
+                    continue
+                }
+                set gain [expr {[tour_length $a $b] + [tour_length $c $d] - $ac - [tour_length $b $d]}]
+                if {$gain <= 0} {
+                    continue
+                }
+                set path [lreplace $path $first $final {*}[lreverse [lrange $path $first $final]]]
+                for {set index $first} {$index <= $final} {incr index} {
+                    lset position [lindex $path $index] $index
+                }
+                incr moves
+            }
+        }
+        if {$moves == 0} {
+            break
+        }
+    }
+    if {$moves != 0} {
+        error "the scan chain tour still shortens after $pass passes"
+    }
+    return [lmap point [lrange $path 1 end-1] {lindex $band [expr {$point - 1}] 0}]
+}
+
+proc tour_length {a b} {
+    global tour_x tour_y
+    return [expr {abs([lindex $tour_x $a] - [lindex $tour_x $b]) + abs([lindex $tour_y $a] - [lindex $tour_y $b])}]
+}
+
 # A chain must not end on a synchronizer's first stage, a flop whose D comes
 # straight from a port or from a flop of another clock.
 proc first_stage {flop} {
@@ -143,6 +253,12 @@ proc first_stage {flop} {
         return 0
     }
     return [expr {[flop_clock [$driver getInst]] ne [flop_clock $flop]}]
+}
+
+proc port_centre {name} {
+    global block
+    set box [[$block findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc output_net {flop} {
@@ -169,7 +285,12 @@ dict for {clock bits} $scan_chain_ports {
         set bit [lindex $bits $chain]
         set first [expr {$chain * $total / $chains}]
         set last  [expr {($chain + 1) * $total / $chains - 1}]
-        set order [band_order [lrange $flops $first $last] $strip $scan_chain_return]
+        if {$scan_chain_order eq "tour"} {
+            set order [tour_order [lrange $flops $first $last] [port_centre "scan_in\[$bit\]"] \
+                [port_centre "scan_out\[$bit\]"]]
+        } else {
+            set order [band_order [lrange $flops $first $last] $strip $scan_chain_return]
+        }
         for {set tail [expr {[llength $order] - 1}]} {[first_stage [lindex $order $tail]]} {incr tail -1} {}
         set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
