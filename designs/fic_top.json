@@ -37,7 +37,7 @@
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=2",
       "+test=power +seed=1",
-      "+test=power +seed=2"
+      "+test=power_loss +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

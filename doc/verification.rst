@@ -48,7 +48,7 @@ run                what it shows                                                
 registers          The request and acknowledge protocol, every address of the map,
                    reset values, unnamed and reserved bits, write-1-to-clear,
                    control writes and reads during fabric reset, and the tile
-                   release timed from ``fab_pgood``.
+                   release timed on STATUS from ``fab_pgood``.
 frames             Frames to one tile and broadcast, applied in order; about 30     S2, S3
                    frames with CTRL[0] = 1 and a gated tile at the head of the
                    buffer, each access completing, excess frames rejected with
@@ -72,21 +72,61 @@ links              Four tours that carry every link between tiles in both       
 reset_sweep (two)  Resets of 40 ns alone and together, with the buffer full, swept  R4
                    in 0.37 ns steps across pointer transfers and the CTRL
                    handshake; no stale frame reaches a tile.
-power (two)        The power-down and reload sequence from a random start state:    R2, R5, R6
+power              The power-down and reload sequence from a random start state:    R2, R5, R6
                    words offered during power-down, fabric reset and reload
                    refused, frames written before power good and before release
                    applied later, and the reset released in the same write as the
                    clocks.
+power_loss         ``fab_pgood`` falls with the clamps open in mid-traffic. From
+                   the fourth fab_clk edge after the fall every stream refuses
+                   words and no output is unknown. CTRL[1] reads 1 and stays 1
+                   against a firmware write, and STATUS shows power good and
+                   tiles ready 0. Stalled out units give every word they held,
+                   all out units are empty 16 cycles after the clamps close, and
+                   the reload of the interface specification restores the streams.
 ================== ================================================================ ==========
 
 The bus is checked cycle by cycle in every run that drives it.
 
-Two mutants of the top survive, within the sign-off bars: two capture
-conditions of the control bridge, which change nothing while the requester
-holds its fields as the port protocol requires. A third survivor of the
-first run, a stuck input of a scan-output clamp, is caught since the bench
-requires the tile chains, which the tiles' RTL ties to 0, to read 0 at the
-top's pins.
+The bench cannot reach inside the design, so after a fall of ``fab_pgood``
+the tiles' outputs stay as their RTL drives them. The power_loss run
+therefore shows the clamp timing and what firmware sees, and the power-off
+simulation shows that unknown tile outputs stay behind the clamps. The
+sign-off takes at most twelve bench runs, so the power_loss run takes the
+place of the power run's second seed.
+
+The register agent drives new random values on ``reg_we``, ``reg_addr`` and
+``reg_wdata`` in every cycle while ``reg_req`` is low, sends random write
+data with reads, and presents the next access in the cycle after it samples
+``reg_ack``. Two mutants of the top survive all the same, within the
+sign-off bars. Both are capture enables of the control bridge, and no
+stimulus that keeps to the port protocol and the specified clocks can tell
+them from the design.
+
+============================== ===========================================================
+mutant                         why no legal stimulus shows it
+============================== ===========================================================
+``access_low`` loaded in every The fab_clk side reads the access registers only at the
+reg_clk cycle except the one   take, three fab_clk edges after the request rises. From
+with ``start``                 the edge that accepts the request, the mutant loads them
+                               with the requester's fields at every edge but the one
+                               with ``start``, and the requester holds those fields
+                               until it samples ``reg_ack``, which comes after the
+                               take. When a port reset abandons the access, the mutant
+                               loads the new fields one reg_clk cycle (4 ns) after the
+                               request rises at the earliest, and the take comes 2.7 ns
+                               after the rise at the latest.
+``data_high`` loaded in every  The access registers change only at ``start``, at least
+fab_clk cycle except the one   two fab_clk edges before the take, and the next
+with ``take_write``            ``start`` waits until the acknowledge has crossed back.
+                               The register therefore holds the access's data from the
+                               edge before the take until the control write in the
+                               cycle after it, which is the only time it is used.
+============================== ===========================================================
+
+A third survivor of the first mutant run, a stuck input of a scan-output
+clamp, is caught since the bench requires the tile chains, which the tiles'
+RTL ties to 0, to read 0 at the top's pins.
 
 Scripts and runs
 ----------------
@@ -101,7 +141,12 @@ four-state reset check     A four-state simulation from unknown state, in which 
 power-off simulation       The final netlist with all tile outputs unknown, in which no      R3, R6
                            always-on output is unknown and the bus stays intact, including
                            a reload that releases the fabric reset in the same write as
-                           the clock enables.
+                           the clock enables. Then the tiles drive known outputs with the
+                           clamps open, ``fab_pgood`` falls, and the tile outputs turn
+                           unknown four fab_clk cycles later. No output may become
+                           unknown, every stream must refuse words, and CTRL[1] must
+                           read 1. This case fails until the layout carries the clamp
+                           that power good sets.
 isolation check            On the final netlist, every path from a VDD_FAB cell into
                            always-on logic passes a clamp on VDD_AON.
 flat timing                Both levels' final netlists and parasitics timed together:       R7
@@ -130,6 +175,7 @@ edge streams at full rate (8 words a cycle)                     workload run, si
 no word lost or taken twice under back-pressure                 streams runs, join run
 bus through two stages, one word a cycle                        every run, workload run, sign-off goals
 clamps hold valid and ready low, configuration reloaded         power runs, power-off simulation
+clamps closed within 3 fab_clk cycles of a fall of power good   power_loss run, power-off simulation
 each reset alone, in mid-traffic, first access after it         resets run
 minimum reset length, alone and together, random start          reset_sweep runs, four-state reset check
 isolation on the final netlist                                  isolation check

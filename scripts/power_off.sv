@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// An unpowered tile: every output is unknown, whatever its inputs do
+// A tile whose outputs are random while it is powered, and unknown
+// otherwise, whatever its inputs do. The bench says when it is powered.
 module fic_tile #(
   parameter int WORD_TRACKS = 5
 ) (
@@ -39,18 +40,32 @@ module fic_tile #(
   output wire [31:0]               w_ctl_out
 );
 
-  assign scan_out = 'x;
-  assign {n_word_out, e_word_out, s_word_out, w_word_out} = 'x;
-  assign {n_nib_out, e_nib_out, s_nib_out, w_nib_out} = 'x;
-  assign {n_ctl_out, e_ctl_out, s_ctl_out, w_ctl_out} = 'x;
+  localparam int OUTPUTS = 4 + 4 * (32 * WORD_TRACKS + 64);
+
+  logic [OUTPUTS-1:0] pattern;
+
+  function automatic logic [OUTPUTS-1:0] random_outputs();
+    logic [32*((OUTPUTS+31)/32)-1:0] value;
+    for (int word = 0; word < (OUTPUTS + 31) / 32; word++) value[32*word +: 32] = $urandom;
+    return value[OUTPUTS-1:0];
+  endfunction
+
+  initial pattern = random_outputs();
+  always @(posedge fab_clk) pattern <= random_outputs();
+
+  assign {scan_out, n_word_out, e_word_out, s_word_out, w_word_out, n_nib_out, e_nib_out, s_nib_out, w_nib_out,
+          n_ctl_out, e_ctl_out, s_ctl_out, w_ctl_out} = power_off_tb.tiles_powered ? pattern : 'x;
 
 endmodule
 
-// The region's netlist with every tile output unknown and the clamps enabled
+// The region's netlist with every tile output unknown and the clamps enabled,
+// then with powered tiles, open clamps and a fall of power good
 module power_off_tb;
 
   localparam realtime UNKNOWN_TIME = 10ns;
   localparam realtime RESET_TIME = 60ns;
+  localparam realtime FAB_PERIOD = 0.909ns;
+  localparam int POWERED_CYCLES = 4;
   localparam int SHIFT_CYCLES = 1100;
   localparam int ACCESS_CYCLES = 80;
   localparam int REPORTED_ERRORS = 10;
@@ -126,6 +141,9 @@ module power_off_tb;
   initial #0.71 forever #2.0 reg_clk = ~reg_clk;
 
   bit checking;
+  bit tiles_powered;
+  bit ready_clamped = 1'b1;
+  bit valid_clamped = 1'b1;
   int samples;
   int errors;
   int bus_words;
@@ -164,8 +182,8 @@ module power_off_tb;
         for (int bit_index = 0; bit_index < 32; bit_index++) begin
           if ($isunknown(stream_out_data[stream][bit_index])) report($sformatf("stream_out%0d_data[%0d] is unknown", stream, bit_index));
         end
-        if (stream_in_ready[stream] === 1'b1) report($sformatf("stream_in%0d_ready is 1 while the clamps hold", stream));
-        if (stream_out_valid[stream] === 1'b1) report($sformatf("stream_out%0d_valid is 1 while the clamps hold", stream));
+        if (ready_clamped && stream_in_ready[stream] === 1'b1) report($sformatf("stream_in%0d_ready is 1 while the clamps hold", stream));
+        if (valid_clamped && stream_out_valid[stream] === 1'b1) report($sformatf("stream_out%0d_valid is 1 while the clamps hold", stream));
       end
       for (int bit_index = 0; bit_index < 288; bit_index++) begin
         if ($isunknown(bus_out[bit_index])) report($sformatf("bus_out[%0d] is unknown", bit_index));
@@ -251,6 +269,7 @@ module power_off_tb;
   endtask
 
   initial begin
+    logic [31:0] ctrl;
     {fab_rst_n, bus_rst_n, reg_rst_n, fab_pgood} = 'x;
     {reg_req, reg_we, reg_addr, reg_wdata} = 'x;
     for (int stream = 0; stream < 4; stream++) stream_in_data[stream] = 'x;
@@ -305,6 +324,23 @@ module power_off_tb;
     wait_status(2, "the tiles ready");
     load_frames(4, 4);
     wait_status(0, "the loader idle");
+    repeat (40) @(negedge reg_clk);
+
+    // Powered tiles with the clamps open. Power good then falls without
+    // firmware clamping first: the clamps must close within 3 fab_clk
+    // cycles, and the supply keeps the tiles' outputs known for 4.
+    tiles_powered = 1'b1;
+    {ready_clamped, valid_clamped} = 2'b00;
+    write(CTRL, 32'h0000_ff00);
+    repeat (40) @(negedge reg_clk);
+    @(posedge fab_clk);
+    #(FAB_PERIOD * $urandom_range(10, 90) / 100.0);
+    fab_pgood = 1'b0;
+    #(POWERED_CYCLES * FAB_PERIOD);
+    tiles_powered = 1'b0;
+    ready_clamped = 1'b1;
+    access(1'b0, CTRL, 32'd0, ctrl);
+    if (ctrl[1] !== 1'b1) report($sformatf("CTRL reads 0x%08h after power good fell with the clamps open", ctrl));
     repeat (40) @(negedge reg_clk);
     checking = 1'b0;
 
