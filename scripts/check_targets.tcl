@@ -92,6 +92,254 @@ proc check_share {name cells slvt} {
 }
 check_share $level $logic_cells $slvt_cells
 
+# clock gating
+# A flop is gated when its clock pin traces back to a clock port through
+# buffers, inverters and at least one clock gate. It is enable-loaded when
+# its own output feeds the logic cell that drives its D pin, or a logic cell
+# one step behind that, as a hold multiplexer does. Buffers and inverters on
+# the way do not count as a step, because synthesis puts them in to turn QN
+# into Q.
+source [file join [file dirname [info script]] ungated_banks.tcl]
+
+proc master_pins {master direction} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return $pins
+}
+
+proc cell_kind {master} {
+    global cell_kinds
+    set name [$master getName]
+    if {![dict exists $cell_kinds $name]} {
+        set inputs [master_pins $master INPUT]
+        set outputs [master_pins $master OUTPUT]
+        if {[$master isBlock]} {
+            set kind block
+        } elseif {[string match ICG* $name]} {
+            set kind gate
+        } elseif {[$master isSequential] && "D" in $inputs && "CLK" in $inputs} {
+            set kind flop
+        } elseif {[llength $inputs] == 1 && [llength $outputs] == 1} {
+            set kind buffer
+        } else {
+            set kind logic
+        }
+        dict set cell_kinds $name [list $kind $inputs]
+    }
+    return [dict get $cell_kinds $name]
+}
+set cell_kinds [dict create]
+
+# The driver of a net is an output pin, a port, or nothing.
+proc driver {net} {
+    global drivers
+    set id [$net getId]
+    if {![dict exists $drivers $id]} {
+        set found ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set found [list pin $iterm]
+            }
+        }
+        dict set drivers $id $found
+    }
+    return [dict get $drivers $id]
+}
+set drivers [dict create]
+
+# Clock source of a clock net: the port it reaches and the gates on the way
+proc clock_source {net} {
+    global clock_sources
+    set id [$net getId]
+    if {[dict exists $clock_sources $id]} {
+        return [dict get $clock_sources $id]
+    }
+    set found [list "" 0 "nothing drives [$net getName]"]
+    lassign [driver $net] type source
+    if {$type eq "port"} {
+        set found [list $source 0 ""]
+    } elseif {$type eq "pin"} {
+        set inst [$source getInst]
+        lassign [cell_kind [$inst getMaster]] kind inputs
+        if {$kind in {gate buffer}} {
+            set pin [$inst findITerm [expr {$kind eq "gate" ? "CLK" : [lindex $inputs 0]}]]
+            if {[$pin getNet] ne "NULL"} {
+                lassign [clock_source [$pin getNet]] port gates stop
+                set found [list $port [expr {$gates + ($kind eq "gate")}] $stop]
+            }
+        } else {
+            set found [list "" 0 "[string map {\\ {}} [$inst getName]] ([[$inst getMaster] getName])"]
+        }
+    }
+    dict set clock_sources $id $found
+    return $found
+}
+set clock_sources [dict create]
+
+proc enable_loaded {flop} {
+    set own {}
+    foreach iterm [$flop getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend own [[$iterm getNet] getId]
+        }
+    }
+    set data [[$flop findITerm D] getNet]
+    if {$data eq "NULL"} {
+        return 0
+    }
+    set frontier [list [list $data 0]]
+    set visited 0
+    while {[llength $frontier] > 0 && [incr visited] <= 64} {
+        set frontier [lassign $frontier next]
+        lassign $next net steps
+        lassign [driver $net] type pin
+        if {$type ne "pin"} {
+            continue
+        }
+        set inst [$pin getInst]
+        lassign [cell_kind [$inst getMaster]] kind inputs
+        if {$kind in {flop gate block}} {
+            continue
+        }
+        set logic [expr {$kind eq "logic"}]
+        incr steps $logic
+        foreach input $inputs {
+            set input_net [[$inst findITerm $input] getNet]
+            if {$input_net eq "NULL"} {
+                continue
+            }
+            if {[$input_net getId] in $own} {
+                return 1
+            }
+            if {$steps < 2 || !$logic} {
+                lappend frontier [list $input_net $steps]
+            }
+        }
+    }
+    return 0
+}
+
+# Bank of a flop: its name without the synthesis suffix ($_DFF_P_ and the
+# like) and with the bit and entry indices of the register stripped, while
+# the indices of the instances above it are kept.
+proc bank_of {name} {
+    set name [string map {\\ {}} $name]
+    regsub {\$.*$} $name {} name
+    set split [string last . $name]
+    set register [string range $name [expr {$split + 1}] end]
+    regsub -all {\[[0-9]+\]} $register {[*]} register
+    return [string range $name 0 $split]$register
+}
+
+set flops 0
+set gated 0
+set untraced 0
+set banks [dict create]
+foreach inst [$block getInsts] {
+    if {[lindex [cell_kind [$inst getMaster]] 0] ne "flop"} {
+        continue
+    }
+    incr flops
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        set source [list "" 0 "nothing on its clock pin"]
+    } else {
+        set source [clock_source $clock]
+    }
+    lassign $source port gates stop
+    if {$port eq ""} {
+        incr untraced
+        if {$untraced <= 5} {
+            fault "the clock of [string map {\\ {}} [$inst getName]] does not trace back to a clock port, it stops at $stop"
+        }
+    }
+    if {$port ne "" && $gates > 0} {
+        incr gated
+        continue
+    }
+    set bank [bank_of [$inst getName]]
+    if {![dict exists $banks $bank]} {
+        dict set banks $bank [dict create flops 0 loaded 0 clock $port]
+    }
+    dict set banks $bank flops [expr {[dict get $banks $bank flops] + 1}]
+    dict set banks $bank loaded [expr {[dict get $banks $bank loaded] + [enable_loaded $inst]}]
+}
+if {$untraced > 5} {
+    fault "[expr {$untraced - 5}] more flops whose clock does not trace back to a clock port"
+}
+set ungated [expr {$flops - $gated}]
+set loaded_flops 0
+set loaded_banks 0
+dict for {bank counts} $banks {
+    if {[dict get $counts loaded] > 0} {
+        incr loaded_flops [dict get $counts loaded]
+        incr loaded_banks
+    }
+}
+puts "clock gating $level: $flops flops, $gated gated, $ungated ungated ($loaded_flops enable-loaded in $loaded_banks banks)"
+figure gated_flops $gated
+figure ungated_flops $ungated
+
+# ungated banks against the level's list
+# A bank counts as enable-loaded when at least half of its flops are,
+# because synthesis may fold a few bits of a register into other logic.
+set listed [dict create]
+foreach {pattern reason} $ungated_banks($level) {
+    set glob [string map [list {[} {\[} {]} {\]}] $pattern]
+    dict set listed $pattern [dict create glob $glob reason $reason banks 0 flops 0 loaded 0]
+}
+set small_banks 0
+set small_flops 0
+foreach bank [lsort -dictionary [dict keys $banks]] {
+    set count [dict get $banks $bank flops]
+    set loaded [dict get $banks $bank loaded]
+    regsub -all {\[[0-9]+\]} $bank {[*]} family
+    set entry ""
+    dict for {pattern settings} $listed {
+        if {[string match [dict get $settings glob] $family]} {
+            set entry $pattern
+            break
+        }
+    }
+    if {$entry ne ""} {
+        dict set listed $entry banks [expr {[dict get $listed $entry banks] + 1}]
+        dict set listed $entry flops [expr {[dict get $listed $entry flops] + $count}]
+        dict set listed $entry loaded [expr {[dict get $listed $entry loaded] + $loaded}]
+        continue
+    }
+    if {$count < 8} {
+        incr small_banks
+        incr small_flops $count
+        continue
+    }
+    set line "ungated bank $bank on [dict get $banks $bank clock]: $count flops, $loaded enable-loaded"
+    if {2 * $loaded >= $count} {
+        fault "$line, not on the list of ungated banks of the $level"
+    } else {
+        puts $line
+    }
+}
+dict for {pattern settings} $listed {
+    lassign [lmap key {banks flops loaded reason} {dict get $settings $key}] count_banks count_flops count_loaded reason
+    if {$count_banks == 0} {
+        fault "the list of ungated banks of the $level names $pattern, which holds no ungated flop"
+    } else {
+        puts "ungated banks $pattern: $count_flops flops in $count_banks banks, $count_loaded enable-loaded, listed ($reason)"
+    }
+}
+if {$small_banks > 0} {
+    puts "ungated banks under 8 flops, not listed: $small_flops flops in $small_banks banks"
+}
+
 # pins
 # Each pin's side is the die edge that its first box touches.
 proc pin_place {bterm} {
@@ -377,6 +625,83 @@ if {$level eq "top"} {
         set tile_cells [dict get $tile_figures tile_cells]
         set tile_slvt [expr {round($tile_cells * [dict get $tile_figures tile_slvt_share])}]
         check_share region [expr {8 * $tile_cells + $logic_cells}] [expr {8 * $tile_slvt + $slvt_cells}]
+    }
+
+    # end-to-end static drop
+    # Sign-off gives each level's drop at the peak workload, the top's from
+    # the bumps to the tile pins and the tile's from its pins inward. The
+    # drops along a path add, and static drop scales with the current, so
+    # the sum is taken to 1.25 times the peak power.
+    set drop_limit 3.0
+    set power_scale 1.25
+    set drop_paths {
+        VDD_FAB {top VDD_FAB tile VDD}
+        VDD_AON {top VDD_AON}
+        VSS     {top VSS tile VSS}
+    }
+
+    # The layout tool's Tcl starts with an empty auto_path, so tcllib is
+    # looked for along tclsh's.
+    if {[catch {package require json}]} {
+        catch {lappend auto_path {*}[exec tclsh << {puts $auto_path}]}
+    }
+    set drops [dict create]
+    if {[catch {package require json} error]} {
+        fault "no JSON reader for the sign-off reports: $error"
+    } else {
+        foreach report_level {tile top} variable {TARGETS_TILE_REPORT TARGETS_TOP_REPORT} {
+            set path [expr {[info exists ::env($variable)] ? $::env($variable) : "build/signoff/fic_$report_level/report.json"}]
+            if {![file readable $path]} {
+                fault "no sign-off report $path for the end-to-end drop"
+                continue
+            }
+            set file [open $path]
+            set text [read $file]
+            close $file
+            if {[catch {json::json2dict $text} report] || [catch {dict get $report checks ir items} items]} {
+                fault "the sign-off report $path holds no IR drop items"
+                continue
+            }
+            dict set drops $report_level [dict create]
+            foreach item $items {
+                if {[dict exists $item name] && [regexp {^drop/(.+)$} [dict get $item name] -> rail]} {
+                    dict set drops $report_level $rail [list $path [expr {[dict exists $item text] ? [dict get $item text] : ""}]]
+                }
+            }
+        }
+    }
+    dict for {rail path} $drop_paths {
+        set sum 0.0
+        set terms {}
+        foreach {report_level report_rail} $path {
+            if {![dict exists $drops $report_level]} {
+                set sum ""
+                break
+            }
+            if {![dict exists $drops $report_level $report_rail]} {
+                fault "the $report_level sign-off report has no drop/$report_rail item, so the end-to-end drop on $rail is unknown"
+                set sum ""
+                break
+            }
+            lassign [dict get $drops $report_level $report_rail] report text
+            if {![regexp {^\s*([0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?)\s*%} $text -> percent]} {
+                fault "the drop/$report_rail item of $report reads '$text', with no percent figure"
+                set sum ""
+                break
+            }
+            set sum [expr {$sum + $percent}]
+            lappend terms "$percent % $report_level $report_rail"
+        }
+        if {$sum eq ""} {
+            continue
+        }
+        set scaled [expr {$sum * $power_scale}]
+        puts [format "end-to-end drop %s: %s = %.3f %% at peak power, %.3f %% at %.2f times (at most %.1f %%)" \
+            $rail [join $terms " + "] $sum $scaled $power_scale $drop_limit]
+        figure end_to_end_drop_${rail}_pct [format %.3f $scaled]
+        if {$scaled > $drop_limit} {
+            fault [format "end-to-end drop on %s is %.3f %% at %.2f times peak power, over %.1f %%" $rail $scaled $power_scale $drop_limit]
+        }
     }
 
     # tile clock pins

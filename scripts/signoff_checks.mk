@@ -166,12 +166,17 @@ check-power-off-bad: $(CELL_MODELS)
 # Targets
 TARGETS_WORK ?= $(OWN_BUILD)/targets
 
+# The top's end-to-end drop adds the drops that the sign-off runs report.
+TARGETS_TILE_REPORT ?= build/signoff/fic_tile/report.json
+TARGETS_TOP_REPORT  ?= build/signoff/fic_top/report.json
+
 # $(1) level, $(2) run name, $(3) database, $(4) figures, $(5) log, $(6) tile figures, $(7) slow and fast SPEF
 define check_targets
 	@mkdir -p $(dir $(4)) $(dir $(5))
 	@FLOW_LEVEL_DIR=flow/fic_$(1) FLOW_TILE_VIEWS=$(OWN_TILE_VIEWS) TARGETS_LEVEL=$(1) TARGETS_RUN="$(2)" TARGETS_DB=$(3) \
 		TARGETS_FIGURES=$(4) TARGETS_TILE_FIGURES=$(6) TARGETS_SDC=constraints/fic_top/func.sdc \
 		TARGETS_SPEF_SS=$(word 1,$(7)) TARGETS_SPEF_FF=$(word 2,$(7)) \
+		TARGETS_TILE_REPORT=$(TARGETS_TILE_REPORT) TARGETS_TOP_REPORT=$(TARGETS_TOP_REPORT) \
 		$(call layout,scripts/check_targets.tcl) > $(5) 2>&1; \
 		status=$$?; grep -vE "^(read |wrote |\[INFO|\[WARNING|generated-by)" $(5); \
 		if [ $$status -ne 0 ] || ! grep -q "^target check $(1) passed" $(5); then \
@@ -203,10 +208,16 @@ break_targets = BREAK_LEVEL=$(1) BREAK_PART=$(2) BREAK_DB=$(3) BREAK_OUTPUT=$(OW
 	$(call layout,tests/cases/break_targets.tcl) > $(OWN_BAD)/targets/$(1)_$(2).break.log 2>&1 \
 	|| { tail -5 $(OWN_BAD)/targets/$(1)_$(2).break.log; exit 1; }
 
+# A sign-off report with one drop item changed or removed
+# $(1) good report, $(2) bad report, $(3) change
+edit_report = python3 tests/cases/edit_report.py $(1) $(2) $(3) > $(basename $(2)).edit.log 2>&1 \
+	|| { cat $(basename $(2)).edit.log; exit 1; }
+
 check-targets-bad:
-	@rm -rf $(OWN_BAD)/targets && mkdir -p $(OWN_BAD)/targets
+	@rm -rf $(OWN_BAD)/targets && mkdir -p $(OWN_BAD)/targets/reports
 	@$(call break_targets,tile,faults,$(TARGETS_TILE_DB))
 	@$(call break_targets,tile,outline,$(TARGETS_TILE_DB))
+	@$(call break_targets,tile,gating,$(TARGETS_TILE_DB))
 	@$(call break_targets,top,faults,$(OWN_TOP_DB))
 	@$(call break_targets,top,outline,$(OWN_TOP_DB))
 	$(call expect_faults,check-targets-tile TARGETS_TILE_DB=$(OWN_BAD)/targets/tile_faults.odb TARGETS_WORK=$(OWN_BAD)/targets/tile_faults, \
@@ -220,3 +231,17 @@ check-targets-bad:
 		u_clamp_stream_0.gen_bit[0].u_and/VDD is on VDD_FAB;skew between tile clock pins)
 	$(call expect_faults,check-targets-top OWN_TOP_DB=$(OWN_BAD)/targets/top_outline.odb TARGETS_WORK=$(OWN_BAD)/targets/top_outline, \
 		$(OWN_BAD)/targets/top_outline.log,the region's aspect)
+	$(call expect_faults,check-targets-tile TARGETS_TILE_DB=$(OWN_BAD)/targets/tile_gating.odb TARGETS_WORK=$(OWN_BAD)/targets/tile_gating, \
+		$(OWN_BAD)/targets/tile_gating.log,ungated bank g_word_out_frame[0].u_frame.fields[*] on fab_clk: 15 flops; 15 enable-loaded; \
+		not on the list of ungated banks of the tile)
+	@$(call edit_report,$(TARGETS_TOP_REPORT),$(OWN_BAD)/targets/reports/top_high.json,--rail VDD_FAB --percent 2.5)
+	@$(call edit_report,$(TARGETS_TILE_REPORT),$(OWN_BAD)/targets/reports/tile_no_vss.json,--rail VSS --remove)
+	@$(call edit_report,$(TARGETS_TOP_REPORT),$(OWN_BAD)/targets/reports/top_unparsed.json,--rail VDD_AON --text 'n/a')
+	$(call expect_faults,check-targets-top TARGETS_TOP_REPORT=$(OWN_BAD)/targets/reports/top_high.json TARGETS_WORK=$(OWN_BAD)/targets/drop_high, \
+		$(OWN_BAD)/targets/drop_high.log,end-to-end drop on VDD_FAB is 3.453 % at 1.25 times peak power)
+	$(call expect_faults,check-targets-top TARGETS_TILE_REPORT=$(OWN_BAD)/targets/reports/tile_no_vss.json \
+		TARGETS_TOP_REPORT=$(OWN_BAD)/targets/reports/top_unparsed.json TARGETS_WORK=$(OWN_BAD)/targets/drop_items, \
+		$(OWN_BAD)/targets/drop_items.log,the tile sign-off report has no drop/VSS item; \
+		the drop/VDD_AON item of $(OWN_BAD)/targets/reports/top_unparsed.json reads 'n/a')
+	$(call expect_faults,check-targets-top TARGETS_TOP_REPORT=$(OWN_BAD)/targets/reports/none.json TARGETS_WORK=$(OWN_BAD)/targets/drop_report, \
+		$(OWN_BAD)/targets/drop_report.log,no sign-off report $(OWN_BAD)/targets/reports/none.json)

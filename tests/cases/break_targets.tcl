@@ -1,5 +1,6 @@
 # A bad placed database made from a good one, with a fault in each target.
-# The outline is changed alone, because it moves every pin off its edge.
+# The outline is changed alone, because it moves every pin off its edge, and
+# so is the clock gating of the tile.
 source [file join [file dirname [info script]] .. .. flow lib kit.tcl]
 
 set level $::env(BREAK_LEVEL)
@@ -65,6 +66,79 @@ proc raise_slvt {} {
 if {$part eq "outline"} {
     set height [expr {$level eq "tile" ? [$die xMax] : [$die yMax] * 13 / 10}]
     $block setDieArea [odb::new_Rect 0 0 [$die xMax] $height]
+    write_db $::env(BREAK_OUTPUT)
+    exit
+}
+
+# The clock gate of one frame replaced by a hold loop on the free-running
+# clock, as synthesis builds an enable without a gate: each flop takes
+# enable ? data : Q through an AO22, with Q from an inverter on QN.
+if {$part eq "gating"} {
+    set gate [$block findInst {g_word_out_frame\[0\].u_frame.u_clock_gate.u_icg}]
+    set clock [[$gate findITerm CLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    set inverter [$db findMaster INVx1_ASAP7_75t_R]
+    set mux [$db findMaster AO22x1_ASAP7_75t_R]
+    lassign [$gate getLocation] x y
+
+    proc add_cell {master name x y} {
+        global block
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm VDD] connect [$block findNet VDD]
+        [$inst findITerm VSS] connect [$block findNet VSS]
+        return $inst
+    }
+
+    set hold [odb::dbNet_create $block bad_hold]
+    set cell [add_cell $inverter bad_hold_inverter $x $y]
+    [$cell findITerm A] connect $enable
+    [$cell findITerm Y] connect $hold
+
+    # flop clock pins behind the gate, through the tree's buffers
+    proc clock_sinks {net} {
+        set sinks {}
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+            } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+                lappend sinks $pin
+            }
+        }
+        return $sinks
+    }
+
+    set count 0
+    foreach pin [clock_sinks $gated] {
+        set flop [$pin getInst]
+        incr count
+        $pin disconnect
+        $pin connect $clock
+        lassign [$flop getLocation] x y
+        set data_pin [$flop findITerm D]
+        set data [$data_pin getNet]
+        set state [odb::dbNet_create $block bad_state_$count]
+        set next [odb::dbNet_create $block bad_next_$count]
+        set cell [add_cell $inverter bad_state_inverter_$count $x $y]
+        [$cell findITerm A] connect [[$flop findITerm QN] getNet]
+        [$cell findITerm Y] connect $state
+        set cell [add_cell $mux bad_hold_mux_$count $x $y]
+        [$cell findITerm A1] connect $enable
+        [$cell findITerm A2] connect $data
+        [$cell findITerm B1] connect $hold
+        [$cell findITerm B2] connect $state
+        [$cell findITerm Y] connect $next
+        $data_pin disconnect
+        $data_pin connect $next
+    }
+    puts "frame g_word_out_frame\[0\]: $count flops moved from the gate to a hold loop"
+    odb::dbInst_destroy $gate
     write_db $::env(BREAK_OUTPUT)
     exit
 }
