@@ -144,16 +144,50 @@ Power control
 eight tile clock enables, all fab_clk registers set by firmware through
 CTRL. The tiles are in reset while any of these holds: the fab_clk domain
 is in reset, CTRL[0] is 1, or power good is 0. When all three end, the
-tiles stay in reset for 16 more fab_clk cycles. A tile's clock runs while
-its enable is 1, while the tiles are in reset, and for 8 fab_clk cycles
-after the tile reset is released, so that the tile's own reset pipeline
-always clears. The loader treats the tiles as in reset until those 8
+tiles stay in reset for 16 more fab_clk cycles. Every tile clock is
+stopped while power good is 0. Otherwise a tile's clock runs while its
+enable is 1, while the tiles are in reset, and for 8 fab_clk cycles after
+the tile reset is released, so that the tile's own reset pipeline always
+clears. The loader treats the tiles as in reset until those 8
 cycles have passed.
 
 While CTRL[1] is 1, every clamp holds its output at 0: the data, valid
 and ready bits that the north-row tiles drive toward the stream units.
 The scan-output clamps are enabled by CTRL[1] and 0 while ``test_mode``
 is 1, so scan data always passes in test mode.
+
+Besides the fab_clk domain reset and firmware, power good sets the clamp
+register. CTRL[1] is set at every fab_clk edge at which power good is 0,
+and this takes priority over a CTRL write at the same edge, so firmware
+cannot release the clamps while power good is low. The other CTRL fields
+take such a write as usual. Counting the first fab_clk edge that samples
+``fab_pgood`` low as edge 1, the synchronizer's output falls at edge 2 and
+the clamp register is set at edge 3. Edge 1 comes at most one cycle after
+the fall, so the clamps close at most 3 fab_clk cycles (2.73 ns) after
+``fab_pgood`` falls, plus the register's clock-to-output and the clamp
+gate.
+
+The tile outputs are known only while VDD_FAB is in its operating range.
+The supply must therefore drop ``fab_pgood`` at least 4 fab_clk cycles
+(3.64 ns) before VDD_FAB leaves that range. The fourth cycle covers the
+clock-to-output, the clamp gates and the synchronizer's sampling window.
+
+A fall of ``fab_pgood`` while the clamps are open leaves the always-on
+side as follows:
+
+========================= ==========================================================
+output                    after ``fab_pgood`` falls with the clamps open
+========================= ==========================================================
+clamps                    closed from edge 3, so every clamped tile output reads 0
+``stream_in{k}_ready``    0 from edge 3, and the stream in units are emptied
+``stream_out{k}_*``       words already in a stream out unit stay deliverable
+STATUS[3], STATUS[2]      0 (power good, tiles ready), after the reg_clk synchronizers
+CTRL[1]                   1, and it stays 1 after power good returns
+========================= ==========================================================
+
+From edge 3 the tiles are held in reset and lose their configuration, and
+frames not yet loaded wait in the buffer. Firmware reloads as in the
+sequence below, from step 4.
 
 The power-down and reload sequence for firmware:
 

@@ -306,6 +306,83 @@ them are listed in the interface specification. In the shift mode all
 clocks run at 10 ns, and the clock gates pass it because ``scan_en`` drives
 their test enable.
 
+Clock gating
+------------
+
+Every bank of eight or more flops in the top that loads on an enable sits
+behind an integrated clock gate (``fic_clock_gate``), one gate per FIFO
+entry and one per register bank. A gate opens on the bank's write enable,
+ORed with the synchronous reset where the bank has one, as the tile's
+configuration frames do. It is clocked by the bank's own clock, so the
+frame buffer entries are gated on reg_clk while the buffer's read side
+stays on fab_clk. ``scan_en`` drives every test enable, so shift clocks
+every flop as before. Where the gate takes the exact write enable, the
+bank's enable multiplexer is gone. The cycle behaviour at every port is
+unchanged.
+
+The counts below are from the top synthesis (``make top-synth``) of the
+gated RTL. The netlist holds 4,179 flops, 3,360 of them behind 102 bank
+gates, and 110 gates in all with the eight tile clock gates. It has 8,611
+cells, against 14,953 for the same synthesis of the ungated RTL, and most
+of the difference is the enable multiplexers.
+
+===================== ========================================= ====== ====== =====================================
+unit                  bank                                      flops  gates  enable
+===================== ========================================= ====== ====== =====================================
+stream out, 4 units   entries, 16 x 32 bits each                2,048  64     push at the entry's write pointer
+stream out, 4 units   head word (``stream_data``)               128    4      a word held, a push, or reset
+frame buffer          entries, 16 x 42 bits, reg_clk            672    16     push at the entry's write pointer
+stream in, 4 units    entries (``entry_0``, ``entry_1``)        256    8      push at the entry's write pointer
+stream in, 4 units    word into the tile (``tile_data``)        128    4      pop, or reset
+loader                popped frame (index and data)             38     1      pop, or reset
+loader                config port drive (address and data)      38     1      a frame pending, or reset
+control bridge        access fields, reg_clk                    17     1      start of an access
+control bridge        write data                                13     1      a write taken on fab_clk
+control bridge        read data                                 13     1      a read taken on fab_clk
+power control         fabric-reset bit and tile clock enables   9      1      CTRL write, or reset
+total                                                           3,360  102
+===================== ========================================= ====== ====== =====================================
+
+The head word is the one bank with a wider enable than its writes. Its
+exact enable would need ``stream_out{k}_ready``, which arrives late from the
+pin, so we open the gate in every cycle in which the unit holds a word or
+takes one, and the ready still picks the next word at the register's input.
+
+A gate needs its enable before the rising edge at the gate, which is
+earlier in the tree than the flops behind it, so each enable is kept
+shallow. Most are a decode of a registered pointer ANDed with a push. The
+deepest are the pops of the stream in units (the clamped fabric ready and
+the join group) and of the loader (the target decode of the head frame).
+Each of these used to select the enable multiplexers of 32 or more flops
+and now drives one gate.
+
+The other 819 flops stay on their clock:
+
+=================================== ====== ==========================================================
+flops                               count  reason
+=================================== ====== ==========================================================
+bus stages                          576    load every bus_clk cycle
+reset and crossing synchronizers    48     sample every cycle by design
+counters and pointers               103    FIFO pointers, fill counts, the reset and release holds
+                                           and the access timer, small and stepping on most cycles
+                                           of a busy unit
+registers that load every cycle     54     valid, ready, write strobes, ``pending_we``, ``cfg_we``
+                                           and the register read data, with no enable to gate on
+small control registers             38     thresholds, join mask, clamp, error flags and handshake
+                                           states, under eight flops a bank
+total                               819
+=================================== ====== ==========================================================
+
+In the tile the configuration frames are gated one frame at a time, and the
+top gates each tile clock. The tile's out registers load every cycle by
+design, so they, the config port's entry registers and the reset pipeline
+stay ungated.
+
+Synthesis reports that the stream in unit's word register can turn unknown
+in a four-state run from power-up, because its pop is unknown while the
+clamps are open in front of a tile that drives unknown values. In use the
+clamps open only after the tiles have been reset, so this cannot arise.
+
 Power
 -----
 

@@ -98,31 +98,29 @@ place of the power run's second seed.
 The register agent drives new random values on ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` in every cycle while ``reg_req`` is low, sends random write
 data with reads, and presents the next access in the cycle after it samples
-``reg_ack``. Two mutants of the top survive all the same, within the
-sign-off bars. Both are capture enables of the control bridge, and no
-stimulus that keeps to the port protocol and the specified clocks can tell
-them from the design.
+``reg_ack``. The two capture conditions of the control bridge that survived
+earlier runs are clock gate enables since the top's banks were gated, and
+the mutant run of the gated RTL catches every control mutant. One mutant of
+the top survives, within the sign-off bars:
 
 ============================== ===========================================================
 mutant                         why no legal stimulus shows it
 ============================== ===========================================================
-``access_low`` loaded in every The fab_clk side reads the access registers only at the
-reg_clk cycle except the one   take, three fab_clk edges after the request rises. From
-with ``start``                 the edge that accepts the request, the mutant loads them
-                               with the requester's fields at every edge but the one
-                               with ``start``, and the requester holds those fields
-                               until it samples ``reg_ack``, which comes after the
-                               take. When a port reset abandons the access, the mutant
-                               loads the new fields one reg_clk cycle (4 ns) after the
-                               request rises at the earliest, and the take comes 2.7 ns
-                               after the rise at the latest.
-``data_high`` loaded in every  The access registers change only at ``start``, at least
-fab_clk cycle except the one   two fab_clk edges before the take, and the next
-with ``take_write``            ``start`` waits until the acknowledge has crossed back.
-                               The register therefore holds the access's data from the
-                               edge before the take until the control write in the
-                               cycle after it, which is the only time it is used.
+test enable of the head        With ``scan_en`` at 0 the inverted test enable holds the
+register's clock gate in a     gate open, so the head register is clocked in every
+stream out unit inverted       cycle. Its input already selects the held word whenever
+                               the unit neither pops nor takes a word into an empty
+                               unit, so every output is unchanged. The difference shows
+                               only in scan shift, which the RTL bench cannot run,
+                               since the chains are inserted by the flow. The scan
+                               shift simulation of the placed netlist covers the gate's
+                               test enable.
 ============================== ===========================================================
+
+Earlier runs left two survivors in the control bridge, the capture
+conditions of ``access_low`` and ``data_high``. Both loaded only at the
+edges where the requester holds its fields, and the bridge's banks now load
+through clock gates opened by ``start`` and ``take_write``.
 
 A third survivor of the first mutant run, a stuck input of a scan-output
 clamp, is caught since the bench requires the tile chains, which the tiles'

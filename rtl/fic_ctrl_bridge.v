@@ -6,6 +6,8 @@
 // is captured on the fab_clk side and held until the next access, so it is
 // stable when the acknowledge has crossed back.
 module fic_ctrl_bridge (
+    input  wire        scan_en,
+
     input  wire        reg_clk,
     input  wire        reg_rst_n,
     input  wire        start,
@@ -65,13 +67,20 @@ module fic_ctrl_bridge (
 
     // The access registers are left out of the reset, so they never change
     // while the fab_clk side may still be sampling them.
-    always @(posedge reg_clk) begin
-        if (start) begin
-            access_write  <= write;
-            access_select <= select;
-            access_high   <= write_high;
-            access_low    <= write_low;
-        end
+    wire access_clk;
+
+    fic_clock_gate u_access_clock_gate (
+        .clk         (reg_clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always @(posedge access_clk) begin
+        access_write  <= write;
+        access_select <= select;
+        access_high   <= write_high;
+        access_low    <= write_low;
     end
 
     assign idle = ~request & ~ack_seen;
@@ -117,11 +126,18 @@ module fic_ctrl_bridge (
         end
     end
 
-    always @(posedge fab_clk) begin
-        if (take_write) begin
-            data_high <= access_high;
-            data_low  <= access_low;
-        end
+    wire data_clk;
+
+    fic_clock_gate u_data_clock_gate (
+        .clk         (fab_clk),
+        .enable      (take_write),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        data_high <= access_high;
+        data_low  <= access_low;
     end
 
     // read capture
@@ -139,11 +155,18 @@ module fic_ctrl_bridge (
         endcase
     end
 
-    always @(posedge fab_clk) begin
-        if (take && !access_write) begin
-            read_high <= (access_select == 3'd0) ? clock_enable : 8'd0;
-            read_low  <= selected_low;
-        end
+    wire read_capture_clk;
+
+    fic_clock_gate u_read_clock_gate (
+        .clk         (fab_clk),
+        .enable      (take & ~access_write),
+        .test_enable (scan_en),
+        .gated_clk   (read_capture_clk)
+    );
+
+    always @(posedge read_capture_clk) begin
+        read_high <= (access_select == 3'd0) ? clock_enable : 8'd0;
+        read_low  <= selected_low;
     end
 
 endmodule

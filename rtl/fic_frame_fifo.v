@@ -6,6 +6,8 @@
 // pointers are cleared only while both sides are frozen, so a reset on one
 // side never makes the other see stale frames or lose track of the fill level.
 module fic_frame_fifo (
+    input  wire        scan_en,
+
     input  wire        write_clk,
     input  wire        write_rst_n,
     input  wire        push,
@@ -22,7 +24,11 @@ module fic_frame_fifo (
     output wire [41:0] read_frame
 );
 
+    // Each entry is written on its own gated clock, which lint would report
+    // as several drivers of one array.
+    /* verilator lint_off MULTIDRIVEN */
     reg [41:0] memory [0:15];
+    /* verilator lint_on MULTIDRIVEN */
 
     reg [4:0]  write_binary;
     reg [4:0]  write_gray;
@@ -131,11 +137,25 @@ module fic_frame_fifo (
         end
     end
 
-    always @(posedge write_clk) begin
-        if (push) begin
-            memory[write_binary[3:0]] <= push_frame;
+    // entries, each behind its own clock gate
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : gen_entry
+            wire entry_clk;
+
+            fic_clock_gate u_clock_gate (
+                .clk         (write_clk),
+                .enable      (push & (write_binary[3:0] == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                memory[entry] <= push_frame;
+            end
         end
-    end
+    endgenerate
 
     // fill level at the write side
     wire [4:0] read_binary_seen;

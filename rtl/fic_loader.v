@@ -6,6 +6,7 @@
 module fic_loader (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        frame_valid,
     input  wire [41:0] frame,
@@ -38,30 +39,58 @@ module fic_loader (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pending_we    <= 8'd0;
+            pending_we <= 8'd0;
+        end else begin
+            pending_we <= pop ? target : 8'd0;
+        end
+    end
+
+    wire pending_clk;
+
+    fic_clock_gate u_pending_clock_gate (
+        .clk         (clk),
+        .enable      (pop | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always @(posedge pending_clk) begin
+        if (!rst_n) begin
             pending_index <= 6'd0;
             pending_data  <= 32'd0;
         end else begin
-            pending_we <= pop ? target : 8'd0;
-            if (pop) begin
-                pending_index <= frame_index;
-                pending_data  <= frame_data;
-            end
+            pending_index <= frame_index;
+            pending_data  <= frame_data;
         end
     end
 
     // config port drive across the spine
+    wire pending_valid = pending_we != 8'd0;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            cfg_we   <= 8'd0;
+            cfg_we <= 8'd0;
+        end else begin
+            cfg_we <= pending_we;
+        end
+    end
+
+    wire cfg_clk;
+
+    fic_clock_gate u_cfg_clock_gate (
+        .clk         (clk),
+        .enable      (pending_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_clk)
+    );
+
+    always @(posedge cfg_clk) begin
+        if (!rst_n) begin
             cfg_addr <= 6'd0;
             cfg_data <= 32'd0;
         end else begin
-            cfg_we <= pending_we;
-            if (pending_we != 8'd0) begin
-                cfg_addr <= pending_index;
-                cfg_data <= pending_data;
-            end
+            cfg_addr <= pending_index;
+            cfg_data <= pending_data;
         end
     end
 
@@ -69,7 +98,7 @@ module fic_loader (
         if (!rst_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= pop | (pending_we != 8'd0);
+            busy <= pop | pending_valid;
         end
     end
 

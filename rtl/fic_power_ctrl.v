@@ -1,12 +1,14 @@
 // Power control on fab_clk. It holds the CTRL fields (clamp, fabric reset and
-// the eight tile clock enables) and keeps the tiles in reset for 16 cycles
-// after the domain reset, the fabric-reset bit and a low power good have all
-// ended. Each tile clock runs while the tiles are in reset and for 8 cycles
-// after release, so the tile's own reset pipeline always clears, and the
-// loader sees the tiles as ready only after that.
+// the eight tile clock enables), closes the clamps while power good is low,
+// and keeps the tiles in reset for 16 cycles after the domain reset, the
+// fabric-reset bit and a low power good have all ended. Each tile clock stops
+// while power good is low, and otherwise runs while the tiles are in reset
+// and for 8 cycles after release, so the tile's own reset pipeline always
+// clears, and the loader sees the tiles as ready only after that.
 module fic_power_ctrl (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       scan_en,
     input  wire       test_mode,
     input  wire       fab_pgood,
 
@@ -39,17 +41,34 @@ module fic_power_ctrl (
     );
 
     // firmware control
-    // Only the domain reset sets the clamp, so a register port reset alone
-    // leaves the fabric isolated or connected as it was.
-    always @(posedge clk) begin
+    wire control_clk;
+
+    fic_clock_gate u_control_clock_gate (
+        .clk         (clk),
+        .enable      (ctrl_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always @(posedge control_clk) begin
         if (!rst_n) begin
             fabric_reset <= 1'b1;
-            clamp        <= 1'b1;
             clock_enable <= 8'h00;
-        end else if (ctrl_write) begin
+        end else begin
             fabric_reset <= write_fabric_reset;
-            clamp        <= write_clamp;
             clock_enable <= write_clock_enable;
+        end
+    end
+
+    // Besides firmware, only the domain reset and a low power good set the
+    // clamp, so a register port reset alone leaves the fabric isolated or
+    // connected as it was. A low power good wins over a CTRL write, because
+    // the tile outputs are unknown once VDD_FAB is out of range.
+    always @(posedge clk) begin
+        if (!rst_n || !pgood) begin
+            clamp <= 1'b1;
+        end else if (ctrl_write) begin
+            clamp <= write_clamp;
         end
     end
 
@@ -89,12 +108,14 @@ module fic_power_ctrl (
 
     assign tiles_ready = open_count[3];
 
-    assign tile_clock_enable = clock_enable | {8{~tile_rst_n | ~tiles_ready}};
+    // No clock edge reaches an unpowered tile. The tile reset is still held
+    // for 16 cycles with the clocks running once power good returns.
+    assign tile_clock_enable = {8{pgood}} & (clock_enable | {8{~tile_rst_n | ~tiles_ready}});
 
     // stream in ready for the coming cycle
     // stream_in ready is a register that must follow the clamp and the tile
     // reset of the same cycle, so we hand it their next values.
-    wire clamp_next = ~rst_n | (ctrl_write ? write_clamp : clamp);
+    wire clamp_next = ~rst_n | ~pgood | (ctrl_write ? write_clamp : clamp);
     wire release_next = rst_n & ~reset_request & (hold_count[4] | (hold_count[3:0] == 4'd15));
 
     assign stream_enable_next = ~clamp_next & release_next;

@@ -7,6 +7,7 @@
 module fic_stream_in (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire [31:0] stream_data,
     input  wire        stream_valid,
@@ -55,16 +56,29 @@ module fic_stream_in (
         end
     end
 
-    always @(posedge clk) begin
-        if (push && !write_pointer) begin
-            entry_0 <= stream_data;
-        end
+    wire entry_0_clk;
+    wire entry_1_clk;
+
+    fic_clock_gate u_entry_0_clock_gate (
+        .clk         (clk),
+        .enable      (push & ~write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry_0_clk)
+    );
+
+    fic_clock_gate u_entry_1_clock_gate (
+        .clk         (clk),
+        .enable      (push & write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry_1_clk)
+    );
+
+    always @(posedge entry_0_clk) begin
+        entry_0 <= stream_data;
     end
 
-    always @(posedge clk) begin
-        if (push && write_pointer) begin
-            entry_1 <= stream_data;
-        end
+    always @(posedge entry_1_clk) begin
+        entry_1 <= stream_data;
     end
 
     // edge ready
@@ -82,12 +96,25 @@ module fic_stream_in (
     always @(posedge clk) begin
         if (!rst_n) begin
             tile_valid <= 1'b0;
-            tile_data  <= 32'd0;
         end else begin
             tile_valid <= pop;
-            if (pop) begin
-                tile_data <= read_pointer ? entry_1 : entry_0;
-            end
+        end
+    end
+
+    wire tile_data_clk;
+
+    fic_clock_gate u_tile_data_clock_gate (
+        .clk         (clk),
+        .enable      (pop | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tile_data_clk)
+    );
+
+    always @(posedge tile_data_clk) begin
+        if (!rst_n) begin
+            tile_data <= 32'd0;
+        end else begin
+            tile_data <= read_pointer ? entry_1 : entry_0;
         end
     end
 

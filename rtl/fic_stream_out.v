@@ -7,6 +7,7 @@
 module fic_stream_out (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire [31:0] tile_data,
     input  wire        tile_valid,
@@ -21,7 +22,11 @@ module fic_stream_out (
     output reg  [4:0]  threshold
 );
 
+    // Each entry is written on its own gated clock, which lint would report
+    // as several drivers of one array.
+    /* verilator lint_off MULTIDRIVEN */
     reg [31:0] memory [0:15];
+    /* verilator lint_on MULTIDRIVEN */
     reg [3:0]  write_pointer;
     reg [3:0]  read_pointer;
     reg [4:0]  count;
@@ -54,11 +59,25 @@ module fic_stream_out (
         end
     end
 
-    always @(posedge clk) begin
-        if (push) begin
-            memory[write_pointer] <= tile_data;
+    // entries, each behind its own clock gate
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : gen_entry
+            wire entry_clk;
+
+            fic_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (push & (write_pointer == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                memory[entry] <= tile_data;
+            end
         end
-    end
+    endgenerate
 
     // head word to the edge
     wire [31:0] head_if_pop = (count == 5'd1) ? tile_data : memory[read_pointer_next];
@@ -67,10 +86,28 @@ module fic_stream_out (
     always @(posedge clk) begin
         if (!rst_n) begin
             stream_valid <= 1'b0;
-            stream_data  <= 32'd0;
         end else begin
             stream_valid <= pop ? (count_pop != 5'd0) : (count_hold != 5'd0);
-            stream_data  <= pop ? head_if_pop : head_if_hold;
+        end
+    end
+
+    // The head register's gate opens whenever the unit holds a word or takes
+    // one, which covers every pop and push without waiting for stream_ready,
+    // a late input from the pin. stream_ready still only selects at the input.
+    wire head_clk;
+
+    fic_clock_gate u_head_clock_gate (
+        .clk         (clk),
+        .enable      (~rst_n | stream_valid | push),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        if (!rst_n) begin
+            stream_data <= 32'd0;
+        end else begin
+            stream_data <= pop ? head_if_pop : head_if_hold;
         end
     end
 

@@ -170,6 +170,7 @@ module fic_top (
     wire [19:0] thresholds;
 
     fic_ctrl_bridge u_ctrl_bridge (
+        .scan_en      (scan_en),
         .reg_clk      (reg_clk),
         .reg_rst_n    (reg_rst_sync_n),
         .start        (bridge_start),
@@ -202,6 +203,7 @@ module fic_top (
     wire [41:0] head_frame;
 
     fic_frame_fifo u_frame_fifo (
+        .scan_en     (scan_en),
         .write_clk   (reg_clk),
         .write_rst_n (reg_rst_sync_n),
         .push        (frame_push),
@@ -225,6 +227,7 @@ module fic_top (
     fic_loader u_loader (
         .clk          (fab_clk),
         .rst_n        (fab_rst_sync_n),
+        .scan_en      (scan_en),
         .frame_valid  (frame_valid),
         .frame        (head_frame),
         .pop          (frame_pop),
@@ -246,6 +249,7 @@ module fic_top (
     fic_power_ctrl u_power_ctrl (
         .clk                (fab_clk),
         .rst_n              (fab_rst_sync_n),
+        .scan_en            (scan_en),
         .test_mode          (test_mode),
         .fab_pgood          (fab_pgood),
         .ctrl_write         (ctrl_write),
@@ -745,6 +749,7 @@ module fic_top (
     fic_stream_in u_stream_in_0 (
         .clk          (fab_clk),
         .rst_n        (fab_rst_sync_n),
+        .scan_en      (scan_en),
         .stream_data  (stream_in0_data),
         .stream_valid (stream_in0_valid),
         .stream_ready (stream_in0_ready),
@@ -763,6 +768,7 @@ module fic_top (
     fic_stream_in u_stream_in_1 (
         .clk          (fab_clk),
         .rst_n        (fab_rst_sync_n),
+        .scan_en      (scan_en),
         .stream_data  (stream_in1_data),
         .stream_valid (stream_in1_valid),
         .stream_ready (stream_in1_ready),
@@ -781,6 +787,7 @@ module fic_top (
     fic_stream_in u_stream_in_2 (
         .clk          (fab_clk),
         .rst_n        (fab_rst_sync_n),
+        .scan_en      (scan_en),
         .stream_data  (stream_in2_data),
         .stream_valid (stream_in2_valid),
         .stream_ready (stream_in2_ready),
@@ -799,6 +806,7 @@ module fic_top (
     fic_stream_in u_stream_in_3 (
         .clk          (fab_clk),
         .rst_n        (fab_rst_sync_n),
+        .scan_en      (scan_en),
         .stream_data  (stream_in3_data),
         .stream_valid (stream_in3_valid),
         .stream_ready (stream_in3_ready),
@@ -818,6 +826,7 @@ module fic_top (
     fic_stream_out u_stream_out_0 (
         .clk             (fab_clk),
         .rst_n           (fab_rst_sync_n),
+        .scan_en         (scan_en),
         .tile_data       (north_clamped[0][31:0]),
         .tile_valid      (north_clamped[0][32]),
         .fabric_ready    (stream_out_ready[0]),
@@ -832,6 +841,7 @@ module fic_top (
     fic_stream_out u_stream_out_1 (
         .clk             (fab_clk),
         .rst_n           (fab_rst_sync_n),
+        .scan_en         (scan_en),
         .tile_data       (north_clamped[1][31:0]),
         .tile_valid      (north_clamped[1][32]),
         .fabric_ready    (stream_out_ready[1]),
@@ -846,6 +856,7 @@ module fic_top (
     fic_stream_out u_stream_out_2 (
         .clk             (fab_clk),
         .rst_n           (fab_rst_sync_n),
+        .scan_en         (scan_en),
         .tile_data       (north_clamped[2][31:0]),
         .tile_valid      (north_clamped[2][32]),
         .fabric_ready    (stream_out_ready[2]),
@@ -860,6 +871,7 @@ module fic_top (
     fic_stream_out u_stream_out_3 (
         .clk             (fab_clk),
         .rst_n           (fab_rst_sync_n),
+        .scan_en         (scan_en),
         .tile_data       (north_clamped[3][31:0]),
         .tile_valid      (north_clamped[3][32]),
         .fabric_ready    (stream_out_ready[3]),

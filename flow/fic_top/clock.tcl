@@ -57,6 +57,29 @@ foreach name $root_cells {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# The trees are built only on the nets that are named, so the register banks'
+# clock gates name their own nets. The tile clocks' gates each drive one
+# tile pin and stay as they are.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set drives_registers 0
+    foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT" && ![[$load getInst] isBlock]} {
+            set drives_registers 1
+        }
+    }
+    if {$drives_registers} {
+        lappend gated_nets [$net getName]
+    }
+}
+puts "Clock gates with register trees: [llength $gated_nets]"
+
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew
 clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew
 
