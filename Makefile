@@ -8,6 +8,8 @@ include flow/fic_tile/tile.mk
 include scripts/checks.mk
 include flow/signoff.mk
 include scripts/signoff_checks.mk
+include flow/handoff.mk
+include scripts/analyses.mk
 
 .PHONY: ci
 CI_TARGETS = function-tile function-top ci-tile equivalence-tile early-tile early-top-synth \

@@ -1,0 +1,160 @@
+# Analyses of the region's requirements on the final layouts of both levels.
+# They read the last whole sign-off runs and the final files, run the own
+# checks into a folder of their own, and write the figures of each record.
+ANALYSES_BUILD        ?= build/analyses
+ANALYSES_CHECKS       ?= $(ANALYSES_BUILD)/checks
+ANALYSES_TILE_SIGNOFF ?= build/signoff/fic_tile
+ANALYSES_TOP_SIGNOFF  ?= build/signoff/fic_top
+ANALYSES_TILE_DEF     ?= $(TILE_BUILD)/final.def
+ANALYSES_TOP_DEF      ?= $(TOP_BUILD)/final.def
+ANALYSES_TILE_NETLIST ?= $(TILE_BUILD)/final.v
+ANALYSES_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
+
+# The final databases are inputs here, never targets, so that no analysis
+# starts a level's flow when a flow file has changed since the last build.
+ANALYSES_KEEP = -o $(TILE_BUILD)/final.odb -o $(TOP_BUILD)/final.odb
+
+.PHONY: analyses analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench analyses-bad
+
+ANALYSES = analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench
+
+analyses:
+	@scripts/ci.sh $(ANALYSES) analyses-bad
+
+# $(1) files that must exist
+define analyses_need
+	@for file in $(1); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
+endef
+
+# Static drop
+# The maps of the worst net of each level go to doc/images, in place of the last ones.
+IR_WORK = $(ANALYSES_BUILD)/ir_drop
+
+analysis-ir-drop:
+	@rm -rf $(IR_WORK) && mkdir -p $(IR_WORK)
+	@python3 scripts/analysis_ir_drop.py --tile-signoff $(ANALYSES_TILE_SIGNOFF) --top-signoff $(ANALYSES_TOP_SIGNOFF) \
+		--tile-def $(ANALYSES_TILE_DEF) --top-def $(ANALYSES_TOP_DEF) --out $(IR_WORK) > $(IR_WORK)/ir_drop.log 2>&1; \
+		status=$$?; cat $(IR_WORK)/ir_drop.log; \
+		if ls $(IR_WORK)/ir_*.png > /dev/null 2>&1; then \
+			rm -f doc/images/ir_*.png && cp $(IR_WORK)/ir_*.png doc/images/ && echo "maps copied to doc/images"; \
+		fi; \
+		exit $$status
+
+# Power per mode
+# func comes from the sign-off runs; off is estimated in a layout session on
+# the top's final database with its typical parasitics.
+POWER_WORK = $(ANALYSES_BUILD)/power
+
+analysis-power:
+	@rm -rf $(POWER_WORK) && mkdir -p $(POWER_WORK)
+	$(call analyses_need,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final_tt.spef constraints/fic_top/off.sdc)
+	@FLOW_LEVEL_DIR=flow/fic_top FLOW_RESULTS=$(TOP_BUILD) FLOW_REPORTS=$(POWER_WORK) FLOW_SDC=constraints/fic_top/off.sdc \
+		FLOW_THREADS=$(THREADS) FLOW_TILE_VIEWS=$(TILE_BUILD)/views FLOW_HOOKS=tools/hooks \
+		POWER_OUT=$(POWER_WORK) POWER_SPEF=$(TOP_BUILD)/final_tt.spef \
+		$(call layout,scripts/analysis_power_off.tcl) > $(POWER_WORK)/off.log 2>&1 \
+		|| { tail -20 $(POWER_WORK)/off.log; exit 1; }
+	@python3 scripts/analysis_power.py --tile-signoff $(ANALYSES_TILE_SIGNOFF) --top-signoff $(ANALYSES_TOP_SIGNOFF) \
+		--tile-def $(ANALYSES_TILE_DEF) --top-def $(ANALYSES_TOP_DEF) --off $(POWER_WORK) \
+		--database $(TOP_BUILD)/final.odb --spef $(TOP_BUILD)/final_tt.spef
+
+# Isolation and power-off simulation on the final netlist
+# Both checks run to their end, and the figures are written before the verdict.
+ISOLATION_ANALYSIS = $(ANALYSES_BUILD)/isolation
+ANALYSES_OWN       = OWN_TOP_STAGE=final OWN_TILE_STAGE=final OWN_BUILD=$(ANALYSES_BUILD)/own CHECKS_BUILD=$(ANALYSES_CHECKS)
+
+analysis-isolation:
+	@rm -rf $(ISOLATION_ANALYSIS) && mkdir -p $(ISOLATION_ANALYSIS)
+	$(call analyses_need,$(ANALYSES_TOP_NETLIST))
+	@for check in isolation power-off; do \
+		$(MAKE) --no-print-directory check-$$check $(ANALYSES_OWN) > $(ISOLATION_ANALYSIS)/$$check.log 2>&1; \
+		echo $$? > $(ISOLATION_ANALYSIS)/$$check.status; \
+	done
+	@python3 scripts/analysis_isolation.py --netlist $(ANALYSES_TOP_NETLIST) \
+		--isolation-log $(ANALYSES_BUILD)/own/isolation/isolation.log --isolation-status $(ISOLATION_ANALYSIS)/isolation.status \
+		--power-off-log $(ANALYSES_BUILD)/own/power_off/simulation.log --power-off-status $(ISOLATION_ANALYSIS)/power-off.status \
+		--out $(ISOLATION_ANALYSIS)
+
+# Scan on the final netlists of both levels
+SCAN_ANALYSIS = $(ANALYSES_BUILD)/scan
+
+analysis-scan:
+	@rm -rf $(SCAN_ANALYSIS) && mkdir -p $(SCAN_ANALYSIS)
+	$(call analyses_need,$(ANALYSES_TILE_NETLIST) $(ANALYSES_TOP_NETLIST))
+	@$(MAKE) --no-print-directory check-scan-tile check-scan-top TILE_SCAN_STAGE=final TOP_SCAN_STAGE=final \
+		CHECKS_BUILD=$(ANALYSES_CHECKS) $(ANALYSES_KEEP) > $(SCAN_ANALYSIS)/shift.log 2>&1; \
+		echo "scan shift checks exit $$?" >> $(SCAN_ANALYSIS)/shift.log; tail -2 $(SCAN_ANALYSIS)/shift.log
+	@python3 scripts/analysis_scan.py --tile-netlist $(ANALYSES_TILE_NETLIST) --top-netlist $(ANALYSES_TOP_NETLIST) \
+		--cells $(ANALYSES_CHECKS)/cells/models.f --bench scripts/scan_shift.sv \
+		--tile-log $(ANALYSES_CHECKS)/scan_tile/simulation.log --top-log $(ANALYSES_CHECKS)/scan_top/simulation.log \
+		--top-report $(TOP_BUILD)/reports/scan_chains.rpt --out $(SCAN_ANALYSIS)
+
+# Power-down and reload on the top bench, as sign-off runs it
+BENCH_ANALYSIS = $(ANALYSES_BUILD)/bench
+
+analysis-bench:
+	@rm -rf $(BENCH_ANALYSIS)
+	-signoff run -j $(THREADS) signoff/fic_top.toml --only design,bench --out $(BENCH_ANALYSIS) > $(ANALYSES_BUILD)/bench.log 2>&1
+	@tail -3 $(ANALYSES_BUILD)/bench.log
+	@python3 scripts/analysis_bench.py --run $(BENCH_ANALYSIS) --design designs/fic_top.json \
+		--tests tb/fic_top_tb_tests.svh --test power --out $(ANALYSES_BUILD)/bench_figures
+
+# Seen to fail
+# Each bad input is made from a good one, and the script must refuse it with
+# the text given, not for another reason.
+# $(1) command, $(2) log, $(3) expected text
+define analyses_refuse
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "the analysis passed a bad input"; exit 1; fi
+	@grep -qF -- "$(3)" $(2) || { cat $(2); echo "the analysis failed, but not with '$(3)'"; exit 1; }
+	@echo "refused as expected: $(3)"
+endef
+
+BAD_ANALYSES = $(ANALYSES_BUILD)/bad
+IR_ARGUMENTS = --tile-def $(ANALYSES_TILE_DEF) --top-def $(ANALYSES_TOP_DEF)
+
+# a sign-off folder whose files are the good run's, but for the ones replaced
+# $(1) good folder, $(2) bad folder
+define analyses_shadow
+	@rm -rf $(2) && mkdir -p $(2)/ir
+	@ln -s $(abspath $(1))/ir/* $(2)/ir/
+	@cp $(1)/report.json $(2)/
+endef
+
+analyses-bad:
+	@rm -rf $(BAD_ANALYSES) && mkdir -p $(BAD_ANALYSES)
+	$(call analyses_shadow,$(ANALYSES_TOP_SIGNOFF),$(BAD_ANALYSES)/top_line)
+	@rm $(BAD_ANALYSES)/top_line/ir/VDD_AON.voltage.csv
+	@{ cat $(ANALYSES_TOP_SIGNOFF)/ir/VDD_AON.voltage.csv; echo "u_broken,VDD,M1,1.0000,2.0000"; } \
+		> $(BAD_ANALYSES)/top_line/ir/VDD_AON.voltage.csv
+	$(call analyses_refuse,python3 scripts/analysis_ir_drop.py --tile-signoff $(ANALYSES_TILE_SIGNOFF) \
+		--top-signoff $(BAD_ANALYSES)/top_line $(IR_ARGUMENTS) --out $(BAD_ANALYSES)/ir_line,$(BAD_ANALYSES)/ir_line.log,line not understood: u_broken)
+	$(call analyses_shadow,$(ANALYSES_TILE_SIGNOFF),$(BAD_ANALYSES)/tile_missing)
+	@rm $(BAD_ANALYSES)/tile_missing/ir/VSS.voltage.csv
+	$(call analyses_refuse,python3 scripts/analysis_ir_drop.py --tile-signoff $(BAD_ANALYSES)/tile_missing \
+		--top-signoff $(ANALYSES_TOP_SIGNOFF) $(IR_ARGUMENTS) --out $(BAD_ANALYSES)/ir_missing,$(BAD_ANALYSES)/ir_missing.log,no voltage file)
+	$(call analyses_shadow,$(ANALYSES_TOP_SIGNOFF),$(BAD_ANALYSES)/top_stale)
+	@sed -i 's|"$(ANALYSES_TOP_DEF)": "[0-9a-f]*"|"$(ANALYSES_TOP_DEF)": "0000"|' $(BAD_ANALYSES)/top_stale/report.json
+	$(call analyses_refuse,python3 scripts/analysis_ir_drop.py --tile-signoff $(ANALYSES_TILE_SIGNOFF) \
+		--top-signoff $(BAD_ANALYSES)/top_stale $(IR_ARGUMENTS) --out $(BAD_ANALYSES)/ir_stale,$(BAD_ANALYSES)/ir_stale.log,rerun the sign-off first)
+	$(call analyses_refuse,python3 scripts/analysis_ir_drop.py --tile-signoff $(ANALYSES_TILE_SIGNOFF) \
+		--top-signoff $(ANALYSES_TOP_SIGNOFF) $(IR_ARGUMENTS) --factor 2 --out $(BAD_ANALYSES)/ir_limit,$(BAD_ANALYSES)/ir_limit.log,IR DROP FAIL)
+	@test -f $(POWER_WORK)/off_idle.json || { echo "run analysis-power first"; exit 1; }
+	@mkdir -p $(BAD_ANALYSES)/power && cp $(POWER_WORK)/*.json $(POWER_WORK)/off.log $(BAD_ANALYSES)/power/
+	@sed -i '/"Macro"/,/}/d' $(BAD_ANALYSES)/power/off_bus.json
+	$(call analyses_refuse,python3 scripts/analysis_power.py --tile-signoff $(ANALYSES_TILE_SIGNOFF) \
+		--top-signoff $(ANALYSES_TOP_SIGNOFF) $(IR_ARGUMENTS) --off $(BAD_ANALYSES)/power --database $(TOP_BUILD)/final.odb \
+		--spef $(TOP_BUILD)/final_tt.spef,$(BAD_ANALYSES)/power.log,off_bus.json: no row Macro)
+	@sed 's/always #5 clock = ~clock;/always #10 clock = ~clock;/' scripts/scan_shift.sv > $(BAD_ANALYSES)/slow_shift.sv
+	$(call analyses_refuse,python3 scripts/analysis_scan.py --tile-netlist $(ANALYSES_TILE_NETLIST) \
+		--top-netlist $(ANALYSES_TOP_NETLIST) --cells $(ANALYSES_CHECKS)/cells/models.f --bench $(BAD_ANALYSES)/slow_shift.sv \
+		--tile-log $(ANALYSES_CHECKS)/scan_tile/simulation.log --top-log $(ANALYSES_CHECKS)/scan_top/simulation.log \
+		--top-report $(TOP_BUILD)/reports/scan_chains.rpt --out $(BAD_ANALYSES)/scan,$(BAD_ANALYSES)/scan.log,the bench shifts at 20 ns)
+	@grep -v "^isolation check passed" $(ANALYSES_BUILD)/own/isolation/isolation.log > $(BAD_ANALYSES)/isolation.log
+	$(call analyses_refuse,python3 scripts/analysis_isolation.py --netlist $(ANALYSES_TOP_NETLIST) \
+		--isolation-log $(BAD_ANALYSES)/isolation.log --isolation-status $(ISOLATION_ANALYSIS)/isolation.status \
+		--power-off-log $(ANALYSES_BUILD)/own/power_off/simulation.log --power-off-status $(ISOLATION_ANALYSIS)/power-off.status \
+		--out $(BAD_ANALYSES)/isolation,$(BAD_ANALYSES)/isolation_verdict.log,no verdict line)
+	@mkdir -p $(BAD_ANALYSES)/bench/bench && cp $(BENCH_ANALYSIS)/report.json $(BAD_ANALYSES)/bench/
+	@for log in $(BENCH_ANALYSIS)/bench/run.test=power,*.log; do \
+		grep -v "^BENCH PASS" $$log > $(BAD_ANALYSES)/bench/bench/$$(basename $$log); done
+	$(call analyses_refuse,python3 scripts/analysis_bench.py --run $(BAD_ANALYSES)/bench --design designs/fic_top.json \
+		--tests tb/fic_top_tb_tests.svh --test power --out $(BAD_ANALYSES)/bench_figures,$(BAD_ANALYSES)/bench.log,no BENCH verdict)
