@@ -279,7 +279,10 @@ module power_off_tb;
 
     // Known data is shifted through the top's chains first, and every input
     // is known from then on, so that any unknown output comes from the tiles.
-    // No chain is longer than 1,000 flops.
+    // No chain is longer than 1,000 flops. VDD_FAB is on during scan, so the
+    // tiles are powered until the resets and the fall of power good have
+    // closed the clamps.
+    tiles_powered = 1'b1;
     {scan_en, test_mode} = '1;
     {fab_rst_n, bus_rst_n, reg_rst_n, fab_pgood} = '1;
     {reg_req, reg_we, reg_addr, reg_wdata} = {2'b00, 16'($urandom), $urandom};
@@ -294,6 +297,8 @@ module power_off_tb;
     // all resets with the fabric unpowered
     {fab_rst_n, bus_rst_n, reg_rst_n} = '0;
     fab_pgood = 1'b0;
+    #(POWERED_CYCLES * FAB_PERIOD);
+    tiles_powered = 1'b0;
     #(RESET_TIME);
     {fab_rst_n, bus_rst_n, reg_rst_n} = '1;
     checking = 1'b1;
