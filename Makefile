@@ -27,7 +27,7 @@ ci:
 OWN_CHECKS = check-scan-tile check-scan-tile-bad check-reset-x-tile check-reset-x-tile-bad \
 	check-scan-top check-scan-top-bad check-reset-x-top check-reset-x-top-bad \
 	flat-timing flat-timing-bad check-isolation check-isolation-bad check-power-off check-power-off-bad \
-	check-targets-tile check-targets-top check-targets-bad
+	check-targets-tile check-targets-top check-targets-bad eco-tile-bad
 
 own-checks:
 	@scripts/ci.sh $(OWN_CHECKS)

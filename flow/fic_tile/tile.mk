@@ -14,8 +14,8 @@ TILE_SESSION = FLOW_LEVEL_DIR=$(TILE_FLOW) FLOW_RESULTS=$(TILE_BUILD) FLOW_REPOR
                FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks
 signature    = scripts/stage_signature.sh
 
-.PHONY: tile-synth tile-floorplan tile-place1 tile-stitch tile-place tile-cts tile-route tile-finish tile-gds tile-picture tile-views tile-signoff \
-        ci-tile equivalence-tile early-tile check-floorplan-tile check-floorplan-bad FORCE
+.PHONY: tile-synth tile-floorplan tile-place1 tile-stitch tile-place tile-cts tile-route tile-eco tile-finish tile-gds tile-picture tile-views tile-signoff \
+        eco-tile-bad ci-tile equivalence-tile early-tile check-floorplan-tile check-floorplan-bad FORCE
 
 tile-synth:     $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -24,6 +24,7 @@ tile-stitch:    $(TILE_BUILD)/3_2_stitch.odb
 tile-place:     $(TILE_BUILD)/3_3_place.odb
 tile-cts:       $(TILE_BUILD)/4_cts.odb
 tile-route:     $(TILE_BUILD)/5_2_route.odb
+tile-eco:       $(TILE_BUILD)/5_3_eco.odb
 
 # synthesis
 $(TILE_BUILD)/synth.sig: FORCE
@@ -51,6 +52,33 @@ $(eval $(call tile_stage,3_2_stitch,3_1_place1.odb,flow/lib/scan_stitch.tcl))
 $(eval $(call tile_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/report.tcl))
 $(eval $(call tile_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TILE_FLOW)/clock.tcl flow/lib/report.tcl))
 $(eval $(call tile_stage,5_2_route,4_cts.odb,flow/lib/route.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl tools/hooks/route_repair.tcl))
+$(eval $(call tile_stage,5_3_eco,5_2_route.odb,$(TILE_FLOW)/eco.tcl flow/lib/eco.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl))
+
+# The ECO must repair a routed tile that misses setup at SS and hold at FF, and route its repair
+# clean. The bad tile is made from the good one by a test case.
+TILE_ECO_BAD ?= build/eco_work/tile_bad
+TILE_ECO_BAD_SESSION = $(TILE_SESSION) FLOW_RESULTS=$(TILE_ECO_BAD) FLOW_REPORTS=$(TILE_ECO_BAD)/reports
+
+eco-tile-bad: $(TILE_BUILD)/5_2_route.odb
+	@rm -rf $(TILE_ECO_BAD) && mkdir -p $(TILE_ECO_BAD)/logs
+	cp $< $(TILE_ECO_BAD)/5_2_route.odb
+	$(TILE_ECO_BAD_SESSION) $(call layout,tests/cases/eco_misses.tcl) > $(TILE_ECO_BAD)/logs/misses.log 2>&1 \
+		|| { tail -20 $(TILE_ECO_BAD)/logs/misses.log; exit 1; }
+	@grep -E "^(Slow|Fast) path|^Misses" $(TILE_ECO_BAD)/logs/misses.log
+	$(TILE_ECO_BAD_SESSION) $(call layout,$(TILE_FLOW)/eco.tcl) > $(TILE_ECO_BAD)/logs/5_3_eco.log 2>&1 \
+		|| { tail -20 $(TILE_ECO_BAD)/logs/5_3_eco.log; exit 1; }
+	@sed '/^antenna_violations/q' $(TILE_ECO_BAD)/reports/5_3_eco.rpt
+	@awk '$$1 == "setup_ss_ps" { setup_before = $$2; setup_after = $$3 } \
+		$$1 == "hold_ff_ps" { hold_before = $$2; hold_after = $$3 } \
+		$$1 ~ /_endpoints$$|^max_/ { left += $$3 } \
+		$$1 ~ /^cells_(inserted|resized|removed)$$/ { changed += $$2 } \
+		$$1 == "nets_rerouted" { rerouted = $$2 } \
+		$$1 ~ /^(router_markers|antenna_violations)$$/ { faults += $$2; checked++ } \
+		END { \
+			if (setup_before == "" || setup_before >= 0 || hold_before >= 0) { print "the bad tile does not miss setup and hold"; exit 1 } \
+			if (setup_after == "" || setup_after < 0 || hold_after < 0 || left > 0) { print "the ECO left misses on the bad tile"; exit 1 } \
+			if (changed == 0 || rerouted == 0 || checked != 2 || faults > 0) { print "the ECO did not route a clean repair"; exit 1 } \
+			print "the ECO repaired the bad tile and routed it clean" }' $(TILE_ECO_BAD)/reports/5_3_eco.rpt
 
 # continuous integration
 ci-tile: $(TILE_BUILD)/3_3_place.odb
@@ -81,12 +109,13 @@ check-floorplan-bad:
 	@grep -q "^floorplan check: [0-9]* faults" $(TILE_BAD_LOG) || { echo "the floorplan check did not run to its end"; exit 1; }
 	@echo "the floorplan check refused the bad tile"
 
-# final database, netlist, parasitics and GDS
-$(TILE_BUILD)/final.sig: $(TILE_BUILD)/5_2_route.odb FORCE
-	@$(signature) $@ $< $(TILE_COMMON) flow/lib/finish.tcl flow/lib/report.tcl
+# final database, netlist, parasitics and GDS, from the ECO's database
+TILE_ROUTED ?= 5_3_eco
+$(TILE_BUILD)/final.sig: $(TILE_BUILD)/$(TILE_ROUTED).odb FORCE
+	@$(signature) $@ $< $(TILE_COMMON) flow/lib/finish.tcl flow/lib/report.tcl ROUTED=$(TILE_ROUTED)
 
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.sig
-	$(TILE_SESSION) $(call layout,flow/lib/finish.tcl) > $(TILE_LOGS)/6_finish.log 2>&1 \
+	$(TILE_SESSION) FLOW_ROUTED=$(TILE_ROUTED) $(call layout,flow/lib/finish.tcl) > $(TILE_LOGS)/6_finish.log 2>&1 \
 		|| { tail -20 $(TILE_LOGS)/6_finish.log; exit 1; }
 
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/spef/fic_tile.spef: $(TILE_BUILD)/final.odb

@@ -67,8 +67,13 @@ top-gds:     $(TOP_BUILD)/final.gds
 $(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/links.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl))
 $(eval $(call top_stage,5_2_route,5_1_grt.odb,$(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/links.tcl flow/lib/report.tcl))
 
+# ECO on the routed top
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/5_3_eco.odb
+$(eval $(call top_stage,5_3_eco,5_2_route.odb,$(TOP_FLOW)/eco.tcl flow/lib/eco.tcl $(TOP_FLOW)/links.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl))
+
 # The final stage takes the last routed database, the ECO's where there is one
-TOP_ROUTED ?= 5_2_route
+TOP_ROUTED ?= 5_3_eco
 $(TOP_BUILD)/final.sig: $(TOP_BUILD)/$(TOP_ROUTED).odb FORCE
 	@scripts/stage_signature.sh $@ $< $(TOP_COMMON) $(TOP_FLOW)/finish.tcl ROUTED=$(TOP_ROUTED)
 

@@ -2,7 +2,8 @@
 source [file join [file dirname [info script]] session.tcl]
 source $flow(lib)/report.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route {ss tt ff}
+set routed_stage [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "5_2_route"}]
+load_stage $routed_stage {ss tt ff}
 set_propagated_clock [all_clocks]
 
 # fill
