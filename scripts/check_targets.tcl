@@ -662,6 +662,14 @@ if {$level eq "top"} {
                 fault "the sign-off report $path holds no IR drop items"
                 continue
             }
+            # The top's VDD_FAB drop carries the tiles' current only when the
+            # run counted their power, which it takes from the tile's own run.
+            if {$report_level eq "top" && (![dict exists $report figures macro_power_mw]
+                    || ![string is double -strict [dict get $report figures macro_power_mw]]
+                    || [dict get $report figures macro_power_mw] <= 0)} {
+                fault "the top sign-off report $path counts no power of the tiles, so its VDD_FAB drop leaves them out"
+                continue
+            }
             dict set drops $report_level [dict create]
             foreach item $items {
                 if {[dict exists $item name] && [regexp {^drop/(.+)$} [dict get $item name] -> rail]} {

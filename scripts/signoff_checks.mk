@@ -245,3 +245,6 @@ check-targets-bad:
 		the drop/VDD_AON item of $(OWN_BAD)/targets/reports/top_unparsed.json reads 'n/a')
 	$(call expect_faults,check-targets-top TARGETS_TOP_REPORT=$(OWN_BAD)/targets/reports/none.json TARGETS_WORK=$(OWN_BAD)/targets/drop_report, \
 		$(OWN_BAD)/targets/drop_report.log,no sign-off report $(OWN_BAD)/targets/reports/none.json)
+	@$(call edit_report,$(TARGETS_TOP_REPORT),$(OWN_BAD)/targets/reports/top_no_tiles.json,--no-macro-power)
+	$(call expect_faults,check-targets-top TARGETS_TOP_REPORT=$(OWN_BAD)/targets/reports/top_no_tiles.json TARGETS_WORK=$(OWN_BAD)/targets/drop_no_tiles, \
+		$(OWN_BAD)/targets/drop_no_tiles.log,counts no power of the tiles)

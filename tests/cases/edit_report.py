@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write a copy of a sign-off report with one IR drop item changed or removed."""
+"""Write a copy of a sign-off report with one IR drop item changed or removed,
+or with the tiles' power left out."""
 
 import argparse
 import json
@@ -10,8 +11,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("output")
-    parser.add_argument("--rail", required=True, help="rail of the drop item, such as VDD_FAB")
+    parser.add_argument("--rail", help="rail of the drop item, such as VDD_FAB")
     action = parser.add_mutually_exclusive_group(required=True)
+    action.add_argument("--no-macro-power", action="store_true", help="set the macros' power to 0")
     action.add_argument("--percent", type=float, help="new drop in percent")
     action.add_argument("--text", help="new text of the item, as it stands")
     action.add_argument("--remove", action="store_true", help="remove the item")
@@ -19,6 +21,15 @@ def main():
 
     with open(args.report) as file:
         report = json.load(file)
+    if args.no_macro_power:
+        report["figures"]["macro_power_mw"] = 0.0
+        print("macro_power_mw now 0")
+        with open(args.output, "w") as file:
+            json.dump(report, file, indent=1)
+        return
+    if args.rail is None:
+        raise SystemExit("--rail is needed to change a drop item")
+
     items = report["checks"]["ir"]["items"]
     name = f"drop/{args.rail}"
     matches = [item for item in items if item["name"] == name]
