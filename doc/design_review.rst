@@ -220,3 +220,80 @@ and each is fixed in the interface specification.
        chains at once after a functional reset has set the clamp register,
        every chain checked at its output; a copy whose scan clamps stay
        enabled in test mode is refused.
+
+Reading of the landed design
+----------------------------
+
+After both levels first passed sign-off, the landed design was read against
+the requirements once more. Five cases were found. The RTL changes among the
+fixes were made after the RTL freeze, with these cases as their reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - L1
+     - The requirements ask for clock gating throughout, but only the tile's
+       configuration frames and the eight tile clocks were gated. The top's
+       enable-loaded banks (the four 16-entry stream out FIFOs with 2,048
+       data flops, the frame buffer and stream in entries, the loader and
+       the control bridge fields) were recirculating flops clocked in every
+       cycle.
+     - medium
+     - Every bank of eight or more flops that loads on an enable sits
+       behind a clock gate opened by its write enable, with ``scan_en`` as
+       test enable (region plan, Clock gating). The top's tree is built
+       below each bank's gate first, so that the gated banks are balanced
+       against the rest of the tree.
+     - Target check: gated and ungated flops at each level against the
+       plan's list of ungated banks, refused on a tile with one frame's
+       gate removed. Top bench, equivalence and scan shift of all 40
+       chains. Power at the peak workload before and after (top sign-off).
+   * - L2
+     - ``fab_pgood`` falls while the clamps are open, after a regulator
+       fault or a power-down without clamping. The clamp register was set
+       only by the fabric reset and by firmware, so unknown tile outputs
+       reached the stream out FIFOs, the stream in ready logic and the
+       status bits until firmware acted.
+     - high
+     - The clamp register is set while the synchronized power good is 0,
+       ahead of a firmware write, so the clamps close at most 3 fab_clk
+       cycles after the fall. The supply must hold VDD_FAB in range for 4
+       fab_clk cycles after ``fab_pgood`` falls. No tile clock runs while
+       power good is 0 (interface specification, Power control).
+     - Top bench, power_loss run. Power-off simulation of the routed
+       netlist: tiles known with the clamps open, power good falls, tile
+       outputs unknown 4 cycles later, and no output of the region turns
+       unknown.
+   * - L3
+     - The top's own scan chains ended at the north of their bands while
+       their scan pins sit on the south edge, so each chain's last net
+       crossed the region, up to 295 um.
+     - low
+     - Each chain is ordered as a tour of its band from its scan_in pin to
+       its scan_out pin, in the same bands and lengths.
+     - Top scan chain order record: chain wire length at placement before
+       and after. Scan shift of all 40 chains at once.
+   * - L4
+     - Two mutants of the top survived in the control bridge's capture
+       conditions, because the register agent held every field steady
+       between accesses.
+     - low
+     - The register agent drives random fields in every cycle while
+       ``reg_req`` is low and changes them in the cycle after
+       ``reg_ack``. The bridge's capture registers are now gated banks.
+     - Mutant run of the top: every control mutant caught. The one
+       survivor is listed with its argument in the verification plan.
+   * - L5
+     - The flow is specified with an ECO file for each block, but neither
+       level had one. Violations left after routing could only be fixed by
+       rerunning earlier stages with new settings.
+     - low
+     - Each level has an ECO stage on the routed database. It reads the
+       extracted parasitics at SS and FF, repairs setup, hold, slew,
+       capacitance and fanout with legal placement and an incremental
+       detailed route, and reports what it changed. Violations left after
+       routing are fixed there.
+     - ECO report of each level in the release run. ECO bad input: a
+       routed tile with a setup and a hold miss is repaired and routed
+       clean.

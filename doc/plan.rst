@@ -23,22 +23,31 @@ built to.
 Cell counts
 -----------
 
-========== ============== ============ ================ ===============
-level      module         instances    placed cells     placed in total
-========== ============== ============ ================ ===============
-tile       ``fic_tile``   8            23,000           184,000
-top        ``fic_top``    1            12,000           12,000
-region                                                  196,000
-========== ============== ============ ================ ===============
+========== ============== ============ ================ ================ ===============
+level      module         instances    first estimate   placed cells     placed in total
+========== ============== ============ ================ ================ ===============
+tile       ``fic_tile``   8            23,000           15,200           121,700
+top        ``fic_top``    1            12,000           20,600           20,600
+region                                 196,000                           142,300
+========== ============== ============ ================ ================ ===============
+
+The first estimate was corrected by two runs. The tile sizing run found
+about 13,000 cells after scan and the clock tree at five word tracks, the
+most that the specification allows, and the tile came out at 15,216 placed
+cells once routed (tile sign-off run of the first full pass). The top's own
+logic came out at 20,630 placed cells in the first full pass (top route
+run), since its flops and the repair buffers of the long links outweigh the
+logic that the estimate counted. No logic is added to reach the first
+estimate. The synthesis ceilings of the specification are twice the
+corrected sizes, 30,000 cells for the tile and 42,000 for the top.
 
 The unique logic, the RTL that synthesis sees once, is one tile and the top,
-about 23,000 + 12,000 = 35,000 cells. The region uses no SRAM, so the frame
+about 15,200 + 20,600 = 35,800 cells. The region uses no SRAM, so the frame
 buffer and the stream FIFOs are built from flops.
 
 The tile's size follows ``WORD_TRACKS``, the number of word tracks per side.
-It is planned at 4 and may be set from 3 to 5. We set it once, from the first
-trial placement with scan and the clock tree, to the value that brings the
-tile nearest 23,000 placed cells.
+It was planned at 4 and may be set from 3 to 5. The sizing run set it to 5,
+the value that brings the tile nearest the first estimate.
 
 Tile floorplan
 --------------
