@@ -136,7 +136,7 @@ analyses-bad:
 	$(call analyses_refuse,python3 scripts/analysis_ir_drop.py --tile-signoff $(ANALYSES_TILE_SIGNOFF) \
 		--top-signoff $(BAD_ANALYSES)/top_stale $(IR_ARGUMENTS) --out $(BAD_ANALYSES)/ir_stale,$(BAD_ANALYSES)/ir_stale.log,rerun the sign-off first)
 	$(call analyses_refuse,python3 scripts/analysis_ir_drop.py --tile-signoff $(ANALYSES_TILE_SIGNOFF) \
-		--top-signoff $(ANALYSES_TOP_SIGNOFF) $(IR_ARGUMENTS) --factor 2 --out $(BAD_ANALYSES)/ir_limit,$(BAD_ANALYSES)/ir_limit.log,IR DROP FAIL)
+		--top-signoff $(ANALYSES_TOP_SIGNOFF) $(IR_ARGUMENTS) --factor 4 --out $(BAD_ANALYSES)/ir_limit,$(BAD_ANALYSES)/ir_limit.log,IR DROP FAIL)
 	@test -f $(POWER_WORK)/off_idle.json || { echo "run analysis-power first"; exit 1; }
 	@mkdir -p $(BAD_ANALYSES)/power && cp $(POWER_WORK)/*.json $(POWER_WORK)/off.log $(BAD_ANALYSES)/power/
 	@sed -i '/"Macro"/,/}/d' $(BAD_ANALYSES)/power/off_bus.json
