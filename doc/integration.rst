@@ -101,8 +101,8 @@ its pins:
 net       at the peak (mV) at 1.25 x peak (mV)  limit
 ========= ================ ==================== ========
 VDD_FAB   9.43             11.78 (1.68%)        21 mV
-VDD_AON   11.68            14.60 (2.09%)        21 mV
-VSS       10.58            13.22 (1.89%)        21 mV
+VDD_AON   9.18             11.48 (1.64%)        21 mV
+VSS       10.19            12.74 (1.82%)        21 mV
 ========= ================ ==================== ========
 
 These drops count from the bumps, so the package's own drop and the
@@ -430,10 +430,9 @@ Known limits
 - The drops are static, and dynamic drop is not analysed. The top's run
   gives each tile one voltage, at one node of its grid, so the sum with the
   tile's own drop is an estimate rather than a solution of both grids.
-- The record "Isolation and power-off simulation on the final netlist" ran
-  the power-off simulation on the netlist before the clamp followed power
-  good, where its case of a power-good fall with the clamps open fails as
-  expected. No recorded run of that case on the final netlist exists.
+- The power-off simulation shows a fall of power good with the clamps open
+  on the final netlist for one phase of the fall per seed (seeds 1 to 3
+  were run), and the top bench's power_loss run for one seed.
 - The crossings' hold checks are cut in every mode, so a capture cycle that
   pulses two clocks together is not checked for hold between their domains.
   A tester should capture one clock domain at a time.

@@ -26,9 +26,9 @@ Cell counts
 ========== ============== ============ ================ ================ ===============
 level      module         instances    first estimate   placed cells     placed in total
 ========== ============== ============ ================ ================ ===============
-tile       ``fic_tile``   8            23,000           15,200           121,700
-top        ``fic_top``    1            12,000           20,600           20,600
-region                                 196,000                           142,300
+tile       ``fic_tile``   8            23,000           15,216           121,728
+top        ``fic_top``    1            12,000           17,000           17,000
+region                                 196,000                           138,728
 ========== ============== ============ ================ ================ ===============
 
 The first estimate was corrected by two runs. The tile sizing run found
@@ -37,12 +37,14 @@ most that the specification allows, and the tile came out at 15,216 placed
 cells once routed (tile sign-off run of the first full pass). The top's own
 logic came out at 20,630 placed cells in the first full pass (top route
 run), since its flops and the repair buffers of the long links outweigh the
-logic that the estimate counted. No logic is added to reach the first
-estimate. The synthesis ceilings of the specification are twice the
-corrected sizes, 30,000 cells for the tile and 42,000 for the top.
+logic that the estimate counted. The synthesis ceilings of the
+specification are twice these corrected sizes, 30,000 cells for the tile
+and 42,000 for the top. Clock gating then took the enable multiplexers out
+of the top's banks, and the top now has 17,000 placed cells (top clock
+gating record). No logic is added to reach the first estimate.
 
 The unique logic, the RTL that synthesis sees once, is one tile and the top,
-about 15,200 + 20,600 = 35,800 cells. The region uses no SRAM, so the frame
+about 15,200 + 17,000 = 32,200 cells. The region uses no SRAM, so the frame
 buffer and the stream FIFOs are built from flops.
 
 The tile's size follows ``WORD_TRACKS``, the number of word tracks per side.

@@ -5,7 +5,7 @@ The hand-off folder gives the chip team each level's constraints for the
 func, off and shift modes as plain SDC. ``make handoff`` reads our
 constraints for the mode on the level's final database, with the SS and FF
 libraries loaded, and writes them back with ``write_sdc``. The port budgets,
-the scan bit loops and the helper that picks the reference register all come
+the scan bit loops and the procedure that picks the reference register all come
 out as plain commands, and a lint refuses the file if a ``source`` line, a
 Tcl variable or Tcl control is left.
 
@@ -16,15 +16,23 @@ and the SS and FF parasitics follow (the tile's one SPEF at both corners).
 The check compares the worst setup slack at SS and the worst hold slack at
 FF, and fails on a difference above 0.1 ps.
 
-The run used commit 0d6e50b with a changed working tree, the tile's
-``final.odb`` (sha256 7599f74f2ed1...) with ``spef/fic_tile.spef``
-(0281e462e416...), and the top's ``final.odb`` (9e3859f9eb1e...) with
-``final_ss.spef`` (11b9193e74f7...) and ``final_ff.spef`` (1ff32386989c...).
+All figures here are from the release run (commit 1574866), which built the
+hand-off folder and ran the check after its sign-off and analyses. It read
+the tile's ``final.odb`` (sha256 7599f74f2ed1...) with
+``spef/fic_tile.spef`` (0281e462e416...), and the top's ``final.odb``
+(4f64d072a714...) with ``final_ss.spef`` (73caeeb62a97...) and
+``final_ff.spef`` (390e273c5655...). The hand-off manifest names the
+commit ``1574866...-dirty``, because the checkout then held the drop
+analysis's fixed make rules (commit bd68922) and files that the run itself
+had written before (the sign-off table and the two drop maps). None of
+them goes into a hand-off file.
 
 Result
 ------
 
-All six pairs agree to the last digit printed, in ps:
+The lint passed all six files, with 5532 constraints in each of the tile's
+and 3070 to 3071 in each of the top's. All six pairs agree to the last
+digit printed, in ps:
 
 ======== ====== ================= =============== ================ ============== ============
 level    mode   setup SS sign-off setup SS plain  hold FF sign-off hold FF plain  largest diff
@@ -32,63 +40,35 @@ level    mode   setup SS sign-off setup SS plain  hold FF sign-off hold FF plain
 fic_tile func   10.9519           10.9519         9.1269           9.1269         0.0000
 fic_tile off    10.9519           10.9519         9.1269           9.1269         0.0000
 fic_tile shift  4537.5811         4537.5811       9.1269           9.1269         0.0000
-fic_top  func   50.0223           50.0223         8.4089           8.4089         0.0000
-fic_top  off    50.0588           50.0588         8.4089           8.4089         0.0000
-fic_top  shift  252.2346          252.2346        8.4089           8.4089         0.0000
+fic_top  func   30.0121           30.0121         8.9855           8.9855         0.0000
+fic_top  off    31.3673           31.3673         8.9855           8.9855         0.0000
+fic_top  shift  335.7155          335.7155        8.9855           8.9855         0.0000
 ======== ====== ================= =============== ================ ============== ============
 
 The tile's off constraints are its func constraints, so those two files are
-the same. These are the slacks of our layout session, not sign-off's figures.
+the same (one hash in the manifest). These are the slacks of our layout
+session, not sign-off's figures.
 
 Driving cells
 -------------
 
 ``write_sdc`` names the library of each driving cell, and with the SS
-libraries read first that is ``asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``. A
-session with the FF libraries alone stops on it::
-
-    Error 115: tile_func.sdc line 4597, library 'asap7sc7p5t_INVBUF_LVT_SS_nldm_211120' not found.
-
-The hand-off script takes ``-library`` off those lines, so the cell is found
-by name at every corner, as in our constraints. The hold column above is
-timed at FF with the changed lines.
-
-Bad input
----------
-
-``make handoff-sdc-check-bad`` copies the tile's plain func SDC with the
-``-max`` input delay of ``s_word_in[64]`` raised by 1,000 ps and runs the
-check on it through ``HANDOFF_PLAIN_fic_tile_func``. The check failed as it
-must::
-
-    < set_input_delay 235.0000 -clock [get_clocks {fab_clk}] -ma
-    > set_input_delay 1235.0000 -clock [get_clocks {fab_clk}] -m
-    fic_tile  func            10.9519       -964.1504            9.1269         9.1269      975.1023
-    SDC CHECK FAIL: fic_tile func setup differs by 975.1023 ps
-    refused as expected: the changed input delay
-
-The lint refused our own ``constraints/fic_top`` files (46 faults, such as
-``'source' is Tcl, not a constraint``), and a plain SDC with a ``source``
-line and a ``set_load $output_load`` line appended.
-
-Outside the layout session
---------------------------
-
-The tile's plain func SDC was also read once in OpenSTA alone, with the
-hand-off netlist, the SS Liberty files and the SS SPEF and no script of
-ours. It read without errors and gave +15.4 ps setup at SS. Our constraints
-in the same OpenSTA session give +19.2 ps, because the helper there picks
-another reference register (``cfg_index[2]`` in place of
-``g_word_out_frame[0].u_frame.fields[0]``), and an SDC written from that
-session gives +19.2 ps again. The plain SDC keeps the register that our
-layout session picks, so in another timer the port paths can shift by a few
-ps against our own constraints. On the same plain SDC the layout session
-gives 10.9 ps and OpenSTA 15.4 ps. That gap between the two timers was not
-looked into.
+libraries read first that is an SS library, which a session with the FF
+libraries alone cannot find. The hand-off script takes ``-library`` off
+those lines, so the cell is found by name at every corner, as in our
+constraints. None of the six hand-off files holds a ``-library`` option,
+and the hold column above is timed at FF with those lines.
 
 Not checked
 -----------
 
-Only the worst setup at SS and the worst hold at FF are compared, not every
-endpoint and not the TT corner. The sign-off command was not run on the
-plain SDC. The OpenSTA reading was made for the tile's func mode alone.
+- Only the worst setup at SS and the worst hold at FF are compared, not
+  every endpoint and not the TT corner.
+- The sign-off command was not run on the plain SDC, and no other timer
+  read it in the release run.
+- The lint's bad inputs did not run in the release run. ``make
+  handoff-sdc-check-bad``, which raises one input delay of the tile's plain
+  func SDC by 1,000 ps, ran on the release run's files after it and was
+  refused as it must be (``SDC CHECK FAIL: fic_tile func setup differs by
+  975.1023 ps``).
+- A session with the FF libraries alone was not run on the hand-off files.

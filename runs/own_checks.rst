@@ -3,7 +3,8 @@ Own checks on the routed region
 
 These runs hold the routed region to the checks that the sign-off command
 does not make. Every figure below was measured on the final stage of both
-levels as the flow at commit ab06a9b builds them: the tile's ``final.v`` and
+levels as the release run of commit 1574866 built them, in its ``make
+signoff``: the tile's ``final.v`` and
 ``final.odb`` with its extracted SPEF, and the top's ``final.v`` and
 ``final.odb`` with its SS and FF SPEF files. The make targets are in
 ``scripts/signoff_checks.mk`` and ``scripts/checks.mk``. They take the final
@@ -24,13 +25,14 @@ mode over register-to-register paths, in ps:
 ====== ============ =========== ============ ===========
 mode   setup at SS  hold at SS  setup at FF  hold at FF
 ====== ============ =========== ============ ===========
-func   +46.9        +20.6       +413.2       +8.9
-off    +46.9        +20.6       +413.2       +8.9
-shift  +252.2       +20.6       +562.1       +8.9
+func   +46.9        +20.6       +413.2       +9.0
+off    +46.9        +20.6       +413.2       +9.0
+shift  +335.7       +20.6       +606.7       +9.0
 ====== ============ =========== ============ ===========
 
 Over all paths the figures are the same except for port paths, which set
-+36.4 ps at SS setup in func and off and +4.5 ps at FF hold in every mode.
++16.9 ps (func) and +15.5 ps (off) at SS setup and +7.8 ps at FF hold in
+every mode.
 The port budgets count from the mean arrival over every register of their
 clock, and in the flat design that mean takes in the tiles' registers, so
 port paths are shown here but judged at each level alone.
@@ -40,19 +42,20 @@ The links between tiles, worst in the functional mode:
 =================== =========== ==========================================================
 links               slack ps    worst path
 =================== =========== ==========================================================
-channel, setup SS   +130.7      ``u_tile_2`` W word track 2 into ``u_tile_1`` E word out
-spine, setup SS     +121.9      ``u_tile_2`` S word track 3 into ``u_tile_6`` S control out
-loopback, setup SS  +165.5      ``u_tile_0`` N word track 1 back into its N control out
-channel, hold FF    +54.8       ``u_tile_1`` E nibble track 5 into ``u_tile_2``
-spine, hold FF      +72.8       ``u_tile_4`` S word track 0 into ``u_tile_0``
+channel, setup SS   +130.3      ``u_tile_0`` E word track 0 into ``u_tile_1`` E word out
+spine, setup SS     +109.2      ``u_tile_5`` S word track 3 into ``u_tile_1`` S control out
+loopback, setup SS  +165.5      ``u_tile_6`` N word track 1 back into its N control out
+channel, hold FF    +56.7       ``u_tile_1`` E nibble track 5 into ``u_tile_2``
+spine, hold FF      +63.8       ``u_tile_1`` S word track 0 into ``u_tile_5``
 loopback, hold FF   +67.3       ``u_tile_4`` E nibble track 4 back into its S side
 =================== =========== ==========================================================
 
 The spine crossing is the longest hop, as the plan expects, and it keeps
-122 ps at SS. The tile clock pins, taken at the midpoint of early and late
-arrival at the first cell inside each tile, lie within 6.3 ps of each other
-at SS and 6.1 ps at FF, against the 20 ps budget. Tiles 1 and 5, the
-column nearest the clock entry, are the early pair.
+109 ps at SS. The tile clock pins, taken at the midpoint of early and late
+arrival at the first cell inside each tile, lie within 12.4 ps of each other
+at SS and 9.5 ps at FF, against the 20 ps budget. Tile 1 is the earliest.
+The spread grew from 6.3 ps since the top's tree was rebuilt below its
+clock gates.
 
 Isolation
 ---------
@@ -67,22 +70,27 @@ output of the eight tiles in the top's final netlist:
    clamps: 168 of 168, enabled from u_power_ctrl.clamp$_DFFE_PP_
    isolation check passed
 
-The flow now marks the 168 clamps and the nets between the tiles and them
-``set_dont_touch`` before repair. The previous layout had lost 24 clamps
-to repair and failed with 103 faults.
+The flow marks the 168 clamps and the nets between the tiles and them
+``set_dont_touch`` before repair.
 
 Power-off simulation
 --------------------
 
-The top's final netlist runs in four states with every tile output unknown.
-Known data is shifted through the top's own chains first and every input
-is known from then on, so an unknown output can only come from a tile.
+The top's final netlist runs in four states with a stand-in for each tile.
+Known data is shifted through the top's own chains first, with the tiles
+powered, and every input is known from then on. The tiles lose power after
+the resets and a fall of power good, so an unknown output can only come
+from a tile.
 After the resets, with the clamps enabled, the bench sets thresholds and
 the join mask, writes frames while the fabric is off, reloads with the
 fabric reset released in the same write as the clock enables, powers down
-and reloads again. No output was unknown at 1,942 samples,
-``stream_in{k}_ready`` and ``stream_out{k}_valid`` stayed 0, and 827 bus
-words left two edges after they entered.
+and reloads again. Last, the tiles drive known values with the clamps
+open, ``fab_pgood`` falls at a random phase, and the tile outputs turn
+unknown 4 fab_clk cycles later. No output was unknown at 2,829 samples,
+``stream_in{k}_ready`` and ``stream_out{k}_valid`` stayed 0 while clamped,
+CTRL[1] read 1 after the fall, and 1,208 bus words left two edges after
+they entered. The last case failed on the layout before the clamp followed
+power good (``scan_out[0] is unknown``), which is its bad input.
 
 Scan shift and reset
 --------------------
@@ -106,8 +114,8 @@ tile utilization after the tree      52.0%                52% +-3%       pass
 tile outline                         68.424 x 58.440 um   10 um wider    pass
 tile pins, sides and layers          as planned           N/S M5, E/W M4 pass
 tile SLVT share after the tree       19.4%                28% at most    pass
-top SLVT share                       4.0%                 28% at most    pass
-region SLVT share                    16.9%                28% at most    pass
+top SLVT share                       6.7%                 28% at most    pass
+region SLVT share                    17.6%                28% at most    pass
 region outline and aspect            316.656 x 157.140 um about 2:1      pass
                                      (2.015)
 channels                             9.768 um             10 um at most  pass
@@ -115,14 +123,28 @@ spine                                y = 60.456 to 85.440 as planned     pass
 tile rows, columns and orientation   as planned           as planned     pass
 bus, stream and south pins           as planned           as planned     pass
 supplies of tiles and clamps         none wrong           power plan     pass
-tile clock pin skew SS, FF (ps)      6.3, 6.1             20 at most     pass
+tile clock pin skew SS, FF (ps)      12.4, 9.5            20 at most     pass
+tile flops gated                     870 of 1,807         listed banks   pass
+top flops gated                      3,360 of 4,179       listed banks   pass
+end-to-end drop at 1.25 times peak   1.68% VDD_FAB,       3% at most     pass
+                                     1.64% VDD_AON,
+                                     2.09% VSS
 ==================================== ==================== ============== ======
 
 The region's cell count and SLVT share are taken with the tile after its
-clock tree (12,978 cells) and the top's final stage (20,630 cells), so the
-region count of 124,454 leaves out the tile's growth in routing. The routed
-tile has 15,216 cells and an SLVT share of 23.1% (tile sign-off), which
-gives about 142,900 cells for the region.
+clock tree (12,978 cells) and the top's final stage (17,000 cells), so the
+region count of 120,824 leaves out the tile's growth in routing. The routed
+tile has 15,216 cells (tile sign-off), which gives 138,728 cells for the
+region.
+
+The clock gating part lists, at each level, the flops behind a clock gate
+and the ungated banks, and refuses an ungated bank of eight or more
+enable-loaded flops that the check's list does not name with a reason. The
+top's ungated banks are the bus stages (576 flops) and the loader's write
+strobes (16), both listed, the register read data (8 flops, not
+enable-loaded) and 219 flops in banks under eight. The end-to-end drop adds
+the top's and the tile's drops from both sign-off reports along each path
+and scales them by 1.25.
 
 Seen to fail
 ------------
@@ -141,17 +163,17 @@ check-power-off-bad the stream 2 valid clamp replaced by a buffer, and a bus bit
                     fed from its neighbour
 check-targets-bad   SLVT swaps, removed cells, pins moved off their side and layer,
                     a square tile, a mirrored south tile, a tile out of its
-                    column, stray top pins, a clamp on VDD_FAB, a late tile clock
-                    and a taller region
+                    column, stray top pins, a clamp on VDD_FAB, a late tile clock,
+                    a taller region, a tile frame moved off its clock gate, and
+                    sign-off reports with a drop over the limit, a drop missing
+                    or unreadable, no report, and no power of the tiles
+eco-tile-bad        a routed tile with three buffers before its worst register
+                    input and three hold buffers taken out; the ECO must repair
+                    both and route clean
 check-scan-top-bad  the scan-output clamp of tile 0's first chain held enabled in
                     test mode, and a cut in the top's chain 32
 =================== ==============================================================
 
-All five refused their inputs with every expected text on the layout above.
-The target check's bad inputs had stopped working in two ways since the
-last record, and were mended before this run. The tile's bad databases for the target check were made
-from the final stage while the check reads the clock tree stage, so the
-check read the good tile and passed, and the top's bad clamp could not be
-moved to VDD_FAB since the flow now keeps the clamps untouched. With four
-threads the good runs took under a minute each, flat timing the longest
-(45 s for three modes).
+All six refused their inputs with every expected text on the layout above.
+With four threads the good runs took under a minute each, flat timing the
+longest (62 s for three modes).

@@ -1,60 +1,83 @@
 Release sign-off run
 ====================
 
-``make signoff`` ran on a clean checkout of commit 6002560, with an empty
-build folder and both sign-off runs recording their figures. It rebuilt
-the tile and the top from the RTL to GDS, wrote both levels' views, ran the
-whole sign-off of each level in the func, off and shift modes at SS, TT
-and FF, and then the 17 own checks with their bad inputs::
+Release 1.0 was judged on a clean checkout of commit 1574866 whose parent
+folder holds the locked limits, with an empty build folder. ``make signoff``
+rebuilt the tile and the top from the RTL to GDS through their ECO stages,
+wrote both levels' views, ran the whole sign-off of each level in the func,
+off and shift modes at SS, TT and FF with their figures recorded, and then
+the 18 own checks with their bad inputs. The lock check compared the
+project with the locked limits at both levels. After it, ``make analyses``,
+``make handoff``, ``make handoff-sdc-check`` and the layout pictures ran on
+the same build, and ``signoff run --release`` judged each level again::
 
-    === tile-signoff passed in 904 s
-    SIGNOFF PASS fic_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-    === top-signoff passed in 1365 s
-    SIGNOFF PASS fic_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-    24 passed, 0 failed
+    === tile-signoff passed in 919 s
+    SIGNOFF PASS fic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    === top-signoff passed in 1640 s
+    SIGNOFF PASS fic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    25 passed, 0 failed
+    signoff run signoff/fic_tile.toml --release
+    SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    signoff run signoff/fic_top.toml --release
+    SIGNOFF PASS fic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The rebuilt stages matched the working tree's byte for byte (netlists, DEF
-files and SPEF of both levels, and the top's Liberty views), and the
-recorded figures equal those of the earlier whole runs, so
-``runs/signoff.csv`` did not change. An earlier run of the same kind on
-commit d6885d5, before the top's views joined ``make signoff``, gave the
-same verdicts and figures with 23 of 23 targets.
+In the release runs the record check compared each level's figures with
+those that ``make signoff`` had just recorded, and the top's levels check
+found the tile's GDS judged by the tile's own run.
+
+The recorded figures are in ``runs/signoff.csv``. They moved from those of
+the release run of 6002560 where the top's RTL changed (clock gating of its
+banks, and the clamps that close when power good falls), while the tile's
+figures are unchanged.
 
 =================================== ============ ============ ============
 figure                              fic_tile     fic_top      limit
 =================================== ============ ============ ============
-setup slack, worst (func SS)        +22.5 ps     +53.8 ps     0
-hold slack, worst (FF)              +8.9 ps      +7.8 ps      0
-shift setup slack (SS)              +4541 ps     +268.4 ps    0
-clock skew at registers             13.5 ps      11.9 ps
-port registers from the mean        5.2 ps       8.2 ps       30 ps
-clock slew                          28.9 ps      27.8 ps      60 ps
-static drop                         0.26%        1.67%        0.6%, 1.8%
-placed cells                        15,216       20,630
-die                                 68.424 x     316.656 x
-                                    58.440 um    157.140 um
-power at the workload               10.9 mW      99.6 mW
+setup slack, worst (func SS)        +22.5 ps     +31.3 ps     0
+hold slack, worst (FF)              +8.9 ps      +8.0 ps      0
+shift setup slack (SS)              +4541 ps     +347.1 ps    0
+port registers from the mean, SS    5.2 ps       11.5 ps      45.5 ps
+clock slew (TT)                     28.9 ps      23.8 ps      60 ps
+static drop                         0.26%        1.46%        0.6%, 1.8%
+placed cells                        15,216       17,000
+synthesis cells                     11,711       8,627        30,000, 42,000
+die area                            3,998.7 um2  49,759.3 um2 4,000, 49,800
+power at the workload               10.9 mW      96.5 mW
 line and branch coverage            100%, 100%   99.6%, 99.3% 90%
-mutants caught, control mutants     100%, 100%   96.7%, 95%
+mutants caught, control mutants     100%, 100%   96.7%, 100%  85%, 70%
 =================================== ============ ============ ============
 
 The top's drop by net, each at its worst point::
 
-    drop/VDD_AON 1.6686 % (at most 1.8), 11.7 mV at clkbuf_4_2_0_fab_clk_root4165 (234.36, 139.86)
+    drop/VDD_AON 1.3119 % (at most 1.8), 9.18 mV at u_stream_in_1.entry_1[14]$_DFF_P_ (116.343, 156.6)
     drop/VDD_FAB 1.0849 % (at most 1.8), 7.59 mV at u_tile_0 (41.121, 114.417)
-    drop/VSS 1.5114 % (at most 1.8), 10.6 mV at clkbuf_4_2_0_fab_clk_root4165 (234.36, 139.59)
+    drop/VSS 1.4561 % (at most 1.8), 10.2 mV at rebuffer1908 (117.882, 155.79)
+
+Both ECO stages found nothing to repair (``reports/5_3_eco.rpt`` of each
+level: setup +11.0 ps and hold +9.1 ps for the tile, +30.0 ps and +9.0 ps
+for the top, by the flow's own timing on extracted wires), so the final
+databases equal the routed ones.
+
+``make analyses`` ran five analyses and their bad inputs. The bad input of
+the drop analysis, the release run's drop at twice the peak power, did not
+fail, since the gated top's drop stays under 21 mV there. The analysis
+itself is unchanged. The bad input now scales the power by 4 (commit
+bd68922), and ``make analyses-bad`` with that rule then passed on the same
+build. The hand-off folder, its SDC check and both pictures were built
+after it.
 
 Not checked or left out
 -----------------------
 
-- lock: the clean checkout had no lock folder beside it, so the run
-  compared nothing (N/A). In the working tree ``signoff lock`` and the
-  lock check of both configurations pass.
 - The top is timed on the tile's Liberty views, not flat. Flat timing is
-  an own check (``own_checks``), which passed in this run.
-- The deck ran on 103 of the top's 512 windows of 10 um, as sign-off
-  samples them, and the top's LVS traced the tile only to its pins.
+  an own check, which passed in this run (+16.9 ps setup at SS, +7.8 ps
+  hold at FF over all paths).
+- The deck ran on the windows that sign-off samples, and the top's LVS
+  traced the tile only to its pins.
 - Equivalence and the RTL comparison hold ``scan_en`` at 0 and leave the
   scan outputs out. The scan shift simulation covers the chains.
-- Two mutants of the top survive in the control bridge's capture
-  conditions, which change nothing while the requester holds its fields.
+- One mutant of the top survives, the inverted test enable of a stream out
+  unit's head-register gate, which changes no output while ``scan_en`` is
+  0.
+- The tile's power in the top's run is the tile's own sign-off figure
+  times eight, so the top's drop and power are estimates for the tiles.

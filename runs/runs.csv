@@ -26,3 +26,6 @@ release_signoff,2026-12-23,d6885d5,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,1521
 release_signoff,2026-12-23,d6885d5,fic_top,signoff,53.8,0.0,7.8,0,0,3072.7,20630,make signoff on a clean checkout; SIGNOFF PASS in func off and shift at SS TT FF; drop 1.67% VDD_AON 1.08% VDD_FAB 1.51% VSS; 23 of 23 build and own-check targets passed
 release_signoff,2026-12-23,6002560,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,make signoff on a clean checkout with both levels views; SIGNOFF PASS in func off and shift at SS TT FF; drop 0.262%
 release_signoff,2026-12-23,6002560,fic_top,signoff,53.8,0.0,7.8,0,0,3072.7,20630,make signoff on a clean checkout with both levels views; SIGNOFF PASS in func off and shift at SS TT FF; drop 1.67% VDD_AON 1.08% VDD_FAB 1.51% VSS; 24 of 24 targets passed
+fic_top_clock_gating,2026-12-23,91fdcfd,fic_top,route,31.3,0.0,8.0,0,0,2866.9,17000,gated top banks with trees below each gate built first; working-tree sign-off with the ECO stage; 110 clock gates; top's own power 9.50 mW against 12.54
+release_signoff,2026-12-23,1574866,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,release 1.0: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; drop 0.262%; ECO nothing to repair
+release_signoff,2026-12-23,1574866,fic_top,signoff,31.3,0.0,8.0,0,0,2866.9,17000,release 1.0: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; drop 1.31% VDD_AON 1.08% VDD_FAB 1.46% VSS; 25 of 25 targets passed
