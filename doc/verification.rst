@@ -136,15 +136,15 @@ scan-shift simulation      Random data shifted through all 40 chains at once in 
                            mode, each chain's length and data checked at its output.
 four-state reset check     A four-state simulation from unknown state, in which no control  R3
                            output is unknown after reset.
-power-off simulation       The final netlist with all tile outputs unknown, in which no      R3, R6
+power-off simulation       The final netlist with all tile outputs unknown, in which no      R3, R6, L2
                            always-on output is unknown and the bus stays intact, including
                            a reload that releases the fabric reset in the same write as
                            the clock enables. Then the tiles drive known outputs with the
                            clamps open, ``fab_pgood`` falls, and the tile outputs turn
                            unknown four fab_clk cycles later. No output may become
                            unknown, every stream must refuse words, and CTRL[1] must
-                           read 1. This case fails until the layout carries the clamp
-                           that power good sets.
+                           read 1. This case failed on the layout before the clamp
+                           followed power good, which is its bad input.
 isolation check            On the final netlist, every path from a VDD_FAB cell into
                            always-on logic passes a clamp on VDD_AON.
 flat timing                Both levels' final netlists and parasitics timed together:       R7
