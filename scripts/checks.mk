@@ -116,7 +116,7 @@ TOP_BUILD ?= build/fic_top
 # the whole RTL, the tile's included (the top's synthesis list leaves it out)
 TOP_CHECK_RTL ?= $(wildcard rtl/*.v)
 
-TOP_SCAN_STAGE     ?= 3_3_place
+TOP_SCAN_STAGE     ?= 4_cts
 TOP_SCAN_NETLIST   ?= $(TOP_BUILD)/$(TOP_SCAN_STAGE).v
 TOP_TILE_NETLIST   ?= $(TILE_SCAN_NETLIST)
 TOP_SCAN_REPORT    ?= $(TOP_BUILD)/reports/scan_chains.rpt

@@ -79,9 +79,9 @@ foreach inst [$block getInsts] {
 puts "Clock gates with register trees: [llength $gated_nets]"
 
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew {*}$clock_tree_options
 clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew {*}$clock_tree_options
 
 # The tree's non-default rule doubles the spacing on every layer. Its vias then sat beside the
 # tile links on M4 and M5, where the links hold every third or fourth track, and the detailed
@@ -95,3 +95,12 @@ foreach rule [$block getNonDefaultRules] {
         }
     }
 }
+
+# scan chains by leaf of the tree, latest first
+source $flow(lib)/scan_reorder.tcl
+estimate_parasitics -placement
+set reorder [reorder_scan_chains $scan_chain_ports $scan_reorder_bin $flow(reports)/scan_chains.rpt]
+set stream [open $flow(reports)/scan_reorder.rpt w]
+puts $stream [join $reorder \n]
+close $stream
+puts [join $reorder \n]

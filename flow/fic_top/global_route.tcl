@@ -44,7 +44,13 @@ report_stage 5_1_grt_routed
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+
+# electrical repair buffers that no limit needs
+source $::env(FLOW_HOOKS)/trial.tcl
+source $flow(lib)/prune_buffers.tcl
+lassign [prune_buffers $prune_prefixes $prune_slew $prune_setup_margin $hold_margin] tried removed
+puts "Buffer pruning: $removed of $tried electrical repair buffers taken out"
 detailed_placement
 check_placement
 global_route -verbose -end_incremental -congestion_report_file $flow(reports)/5_1_grt.congestion.rpt

@@ -63,6 +63,8 @@ set scan_chain_ports {
 set scan_chain_order tour
 set scan_report_line {scan_in[%1$d]: %2$d flops on %3$s, %4$s to %5$s}
 set scan_enable_fanout 64
+# Behind the tree the chains visit their flops by leaf, in bins of clock arrival
+set scan_reorder_bin 0
 
 # placement
 set place_density 0.60
@@ -72,12 +74,22 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_tree_options {}
 
 # Hold is repaired with margin at both corners, as in the tile, because flat
 # timing reads hold across the tile boundary a few picoseconds worse
 set hold_margin 8
+# Delay cells serve hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
+# Repair buffers for slew and wire length stay only where their net's loads
+# would see over 200 ps without them (the kit's limit is 320 ps), or where a
+# path through them would lose its margins.
+set prune_prefixes {rebuffer max_length load_slew}
+set prune_slew 200
+set prune_setup_margin 40
+
 # Each threshold flavour has its own fill, whose implant matches its neighbours
 set filler_cells {}
 foreach suffix {L SL R} {

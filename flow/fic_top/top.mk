@@ -49,7 +49,7 @@ $(eval $(call top_stage,2_floorplan,synth.v,flow/lib/floorplan.tcl $(TOP_FLOW)/f
 $(eval $(call top_stage,3_1_place1,2_floorplan.odb,flow/lib/place1.tcl))
 $(eval $(call top_stage,3_2_stitch,3_1_place1.odb,flow/lib/scan_stitch.tcl))
 $(eval $(call top_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/report.tcl))
-$(eval $(call top_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TOP_FLOW)/clock.tcl flow/lib/report.tcl))
+$(eval $(call top_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TOP_FLOW)/clock.tcl flow/lib/scan_reorder.tcl flow/lib/report.tcl))
 
 # The bump table and the sign-off feed points come with the floorplan
 top-bumps: $(TOP_BUILD)/2_floorplan.odb
@@ -64,7 +64,7 @@ top-route:   $(TOP_BUILD)/5_2_route.odb
 top-finish:  $(TOP_BUILD)/final.odb
 top-gds:     $(TOP_BUILD)/final.gds
 
-$(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/links.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl))
+$(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/links.tcl flow/lib/prune_buffers.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl tools/hooks/trial.tcl))
 $(eval $(call top_stage,5_2_route,5_1_grt.odb,$(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/links.tcl flow/lib/report.tcl))
 
 # ECO on the routed top

@@ -15,7 +15,7 @@ report_clock_skew > $flow(reports)/4_cts.skew.rpt
 report_stage 4_cts_tree
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

@@ -271,7 +271,7 @@ proc eco_stage {stage source route_options fill_cells after_route} {
             lappend repairs setup
         }
         if {[sta::worst_slack -min] < $hold_margin} {
-            repair_timing -hold -hold_margin $hold_margin
+            repair_hold
             lappend repairs hold
         }
         set changes [eco_changes $snapshot]

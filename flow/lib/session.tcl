@@ -69,6 +69,20 @@ proc load_netlist {netlist corners} {
     load_timing
 }
 
+# Hold repair, with the level's delay cells freed for it alone
+proc repair_hold {} {
+    global hold_margin hold_cells
+    set cells {}
+    if {[info exists hold_cells]} {
+        set cells [get_lib_cells $hold_cells]
+        unset_dont_use $cells
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    if {[llength $cells] > 0} {
+        set_dont_use $cells
+    }
+}
+
 proc load_stage {stage corners} {
     global flow
     load_liberty $corners
