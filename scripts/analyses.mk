@@ -14,9 +14,9 @@ ANALYSES_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
 # starts a level's flow when a flow file has changed since the last build.
 ANALYSES_KEEP = -o $(TILE_BUILD)/final.odb -o $(TOP_BUILD)/final.odb
 
-.PHONY: analyses analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench analyses-bad
+.PHONY: analyses analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench analysis-repair analyses-bad
 
-ANALYSES = analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench
+ANALYSES = analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench analysis-repair
 
 analyses:
 	@scripts/ci.sh $(ANALYSES) analyses-bad
@@ -98,6 +98,32 @@ analysis-bench:
 	@python3 scripts/analysis_bench.py --run $(BENCH_ANALYSIS) --design designs/fic_top.json \
 		--tests tb/fic_top_tb_tests.svh --test power --out $(ANALYSES_BUILD)/bench_figures
 
+# Timing repair buffers of the top by the path each one serves: hold paths at
+# FF and setup paths at SS on the final parasitics, and the stage that added
+# each buffer from the stage netlists
+REPAIR_ANALYSIS = $(ANALYSES_BUILD)/repair
+REPAIR_STAGES   = placement=$(TOP_BUILD)/3_3_place.v tree=$(TOP_BUILD)/4_cts.v global_route=$(TOP_BUILD)/5_1_grt.v \
+                  detail_route=$(TOP_BUILD)/5_2_route.v eco=$(TOP_BUILD)/5_3_eco.v
+REPAIR_TILES    = u_tile_0,u_tile_1,u_tile_2,u_tile_3,u_tile_4,u_tile_5,u_tile_6,u_tile_7
+
+# $(1) corner
+define repair_paths
+	@FLOW_LIB=flow/lib FLOW_LEVEL_DIR=flow/fic_top FLOW_RESULTS=$(TOP_BUILD) FLOW_REPORTS=$(REPAIR_ANALYSIS) \
+		FLOW_SDC=constraints/fic_top/func.sdc FLOW_THREADS=$(THREADS) FLOW_TILE_VIEWS=$(TILE_BUILD)/views FLOW_HOOKS=tools/hooks \
+		REPAIR_STAGE=final REPAIR_CORNER=$(1) REPAIR_SPEF=$(TOP_BUILD)/final_$(1).spef REPAIR_OUT=$(REPAIR_ANALYSIS) \
+		$(call layout,scripts/repair_paths.tcl) > $(REPAIR_ANALYSIS)/paths_$(1).log 2>&1 \
+		|| { tail -20 $(REPAIR_ANALYSIS)/paths_$(1).log; exit 1; }
+endef
+
+analysis-repair:
+	@rm -rf $(REPAIR_ANALYSIS) && mkdir -p $(REPAIR_ANALYSIS)
+	$(call analyses_need,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final_ff.spef $(TOP_BUILD)/final_ss.spef $(foreach stage,$(REPAIR_STAGES),$(lastword $(subst =, ,$(stage)))))
+	$(call repair_paths,ff)
+	$(call repair_paths,ss)
+	@python3 scripts/repair_classes.py --buffers $(REPAIR_ANALYSIS)/buffers_ff.tsv --hold-paths $(REPAIR_ANALYSIS)/paths_ff.json \
+		--setup-paths $(REPAIR_ANALYSIS)/paths_ss.json $(addprefix --stage ,$(REPAIR_STAGES)) --tiles $(REPAIR_TILES) \
+		--table $(REPAIR_ANALYSIS)/buffers.tsv > $(REPAIR_ANALYSIS)/classes.rpt; status=$$?; cat $(REPAIR_ANALYSIS)/classes.rpt; exit $$status
+
 # Seen to fail
 # Each bad input is made from a good one, and the script must refuse it with
 # the text given, not for another reason.
@@ -158,3 +184,7 @@ analyses-bad:
 		grep -v "^BENCH PASS" $$log > $(BAD_ANALYSES)/bench/bench/$$(basename $$log); done
 	$(call analyses_refuse,python3 scripts/analysis_bench.py --run $(BAD_ANALYSES)/bench --design designs/fic_top.json \
 		--tests tb/fic_top_tb_tests.svh --test power --out $(BAD_ANALYSES)/bench_figures,$(BAD_ANALYSES)/bench.log,no BENCH verdict)
+	@{ cat $(REPAIR_ANALYSIS)/buffers_ff.tsv; printf 'spare7\tBUFx2_ASAP7_75t_L\tbuffer\tSIGNAL\n'; } > $(BAD_ANALYSES)/buffers.tsv
+	$(call analyses_refuse,python3 scripts/repair_classes.py --buffers $(BAD_ANALYSES)/buffers.tsv \
+		--hold-paths $(REPAIR_ANALYSIS)/paths_ff.json --setup-paths $(REPAIR_ANALYSIS)/paths_ss.json \
+		$(addprefix --stage ,$(REPAIR_STAGES)) --tiles $(REPAIR_TILES),$(BAD_ANALYSES)/repair.log,repair cell spare7 of no known repair step)
