@@ -38,7 +38,7 @@ proc prune_figures {input_net} {
 
 proc prune_buffers {prefixes slew_limit setup_margin hold_margin} {
     global kit
-    lassign $kit(buffer) - input_pin -
+    lassign $kit(buffer) - input_pin output_pin
     set block [ord::get_db_block]
     set tried 0
     set removed 0
@@ -49,6 +49,15 @@ proc prune_buffers {prefixes slew_limit setup_margin hold_margin} {
         }
         set input [[$inst findITerm $input_pin] getNet]
         if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} {
+            continue
+        }
+        # A port's only buffer stays, and so does a buffer on a net that the
+        # timer leaves without slew, such as scan_en under case analysis.
+        set output [[$inst findITerm $output_pin] getNet]
+        if {[$input getBTermCount] > 0 || ($output ne "NULL" && [$output getBTermCount] > 0)} {
+            continue
+        }
+        if {[get_property [get_pins $name/$input_pin] slew_max] <= 0.0} {
             continue
         }
         set net_name [$input getName]
@@ -63,7 +72,7 @@ proc prune_buffers {prefixes slew_limit setup_margin hold_margin} {
             continue
         }
         lassign [prune_figures $net_name] slew setup hold
-        if {$slew <= $slew_limit && $setup >= $setup_margin && $hold >= $hold_margin} {
+        if {$slew > 0.0 && $slew <= $slew_limit && $setup >= $setup_margin && $hold >= $hold_margin} {
             trial_end 1
             incr removed
         } else {
