@@ -49,7 +49,8 @@ repair_hold
 # electrical repair buffers that no limit needs
 source $::env(FLOW_HOOKS)/trial.tcl
 source $flow(lib)/prune_buffers.tcl
-lassign [prune_buffers $prune_prefixes $prune_slew $prune_setup_margin $hold_margin] tried removed
+lassign [prune_buffers $prune_prefixes $prune_slew $prune_setup_margin $hold_margin \
+    $prune_held_ports] tried removed
 puts "Buffer pruning: $removed of $tried electrical repair buffers taken out"
 detailed_placement
 check_placement

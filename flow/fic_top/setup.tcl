@@ -89,6 +89,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set prune_prefixes {rebuffer max_length load_slew}
 set prune_slew 200
 set prune_setup_margin 40
+# The func constraints hold these ports by case analysis, and the flow's timer
+# gives their buffer trees no slew, so those trees are never pruned.
+set prune_held_ports {scan_en test_mode}
 
 # Each threshold flavour has its own fill, whose implant matches its neighbours
 set filler_cells {}

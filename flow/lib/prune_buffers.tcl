@@ -36,10 +36,41 @@ proc prune_figures {input_net} {
     return [list $slew $setup $hold]
 }
 
-proc prune_buffers {prefixes slew_limit setup_margin hold_margin} {
+# Nets behind the given ports and the buffers that drive them
+proc held_nets {ports} {
     global kit
     lassign $kit(buffer) - input_pin output_pin
     set block [ord::get_db_block]
+    set held [dict create]
+    set nets {}
+    foreach port $ports {
+        set net [[$block findBTerm $port] getNet]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[dict exists $held [$net getName]]} {
+            continue
+        }
+        dict set held [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $input_pin
+                && [$inst findITerm $output_pin] ne "NULL" && [[$inst findITerm $output_pin] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm $output_pin] getNet]
+            }
+        }
+    }
+    return $held
+}
+
+proc prune_buffers {prefixes slew_limit setup_margin hold_margin held_ports} {
+    global kit
+    lassign $kit(buffer) - input_pin output_pin
+    set block [ord::get_db_block]
+    set held [held_nets $held_ports]
     set tried 0
     set removed 0
     foreach name [prune_candidates $prefixes] {
@@ -52,12 +83,13 @@ proc prune_buffers {prefixes slew_limit setup_margin hold_margin} {
             continue
         }
         # A port's only buffer stays, and so does a buffer on a net that the
-        # timer leaves without slew, such as scan_en under case analysis.
+        # timer leaves without slew: the trees of the ports that the
+        # constraints hold by case analysis, and any net read at 0 ps.
         set output [[$inst findITerm $output_pin] getNet]
         if {[$input getBTermCount] > 0 || ($output ne "NULL" && [$output getBTermCount] > 0)} {
             continue
         }
-        if {[get_property [get_pins $name/$input_pin] slew_max] <= 0.0} {
+        if {[dict exists $held [$input getName]] || [get_property [get_pins $name/$input_pin] slew_max] <= 0.0} {
             continue
         }
         set net_name [$input getName]
