@@ -226,7 +226,9 @@ Reading of the landed design
 
 After both levels first passed sign-off, the landed design was read against
 the requirements once more. Five cases were found. The RTL changes among the
-fixes were made after the RTL freeze, with these cases as their reason.
+fixes were made after the RTL freeze, with these cases as their reason. A
+sixth case (L6) came from the cell report of release 1.0, and its fixes are
+in the top's flow alone.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +299,17 @@ fixes were made after the RTL freeze, with these cases as their reason.
      - ECO report of each level in the release run. ECO bad input: a
        routed tile with a setup and a hold miss is repaired and routed
        clean.
+   * - L6
+     - The top carried 7,719 timing repair buffers in 17,000 placed
+       cells. Most hold buffers padded scan hops between flops of two
+       clock gates, and most other buffers sat on nets that met every
+       limit without them.
+     - medium
+     - Behind the clock tree each of the top's chains visits its flops
+       leaf by leaf, the latest-clocked leaves first. Hold repair may use
+       the kit's delay cells. At global route the slew and wire-length
+       buffers are taken out on trial and stay out where the loads keep
+       at most 200 ps of slew and the paths their margins.
+     - Top repair buffer record: classes before, trials at the tree and
+       global route, and the release runs towards 1.1. The target of 1,500
+       repair buffers is missed and listed in the pending list.

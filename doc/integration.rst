@@ -354,6 +354,13 @@ layout of the release run. They match the chains that the record "Scan on
 the final netlists" traced through the netlists, with every flop on a
 chain. The tile chains pass the scan-output clamps.
 
+Behind the clock tree each of the top's chains visits its flops leaf by
+leaf, the latest-clocked leaves first, so that a shift from one leaf to the
+next runs from a later to an earlier clock edge. The order of the top's
+chains therefore follows the tree of each layout, and ``fic_top_scan_order.csv``
+of the hand-off gives it for the layout handed off. The tile's chains keep
+their order by place.
+
 Shift runs with ``scan_en`` = 1 and ``test_mode`` = 1 and all three clocks
 at up to 100 MHz (10 ns). A load of the longest chain takes 578 cycles, or
 5.78 us. ``test_mode`` holds every reset synchronizer released and opens the

@@ -81,3 +81,12 @@ Not checked or left out
   0.
 - The tile's power in the top's run is the tile's own sign-off figure
   times eight, so the top's drop and power are estimates for the tiles.
+
+Towards release 1.1
+-------------------
+
+Two release runs on clean checkouts, of cf765a0 and of a2843da, failed the
+top's electrical check on the ``scan_en`` tree after the top's buffer
+pruning, while the tile passed in both. The runs, the cause and the fix in
+8fbe798 are in the top repair buffer record. No whole release run of
+8fbe798 has been made.

@@ -29,3 +29,18 @@ release_signoff,2026-12-23,6002560,fic_top,signoff,53.8,0.0,7.8,0,0,3072.7,20630
 fic_top_clock_gating,2026-12-23,91fdcfd,fic_top,route,31.3,0.0,8.0,0,0,2866.9,17000,gated top banks with trees below each gate built first; working-tree sign-off with the ECO stage; 110 clock gates; top's own power 9.50 mW against 12.54
 release_signoff,2026-12-23,1574866,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,release 1.0: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; drop 0.262%; ECO nothing to repair
 release_signoff,2026-12-23,1574866,fic_top,signoff,31.3,0.0,8.0,0,0,2866.9,17000,release 1.0: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; drop 1.31% VDD_AON 1.08% VDD_FAB 1.46% VSS; 25 of 25 targets passed
+fic_top_repair_E1c,2026-12-23,f2c1881-dirty,fic_top,global route,67.3,0.0,9.2,0,,2921.0,17881,placement hands back its own buffers; repair buffers 8617
+fic_top_repair_E1a,2026-12-23,f2c1881-dirty,fic_top,global route,65.3,0.0,9.1,0,,2936.8,17690,E1c with tree skew limit 10 ps; repair buffers 8251
+fic_top_repair_E1b,2026-12-23,f2c1881-dirty,fic_top,global route,77.3,0.0,9.7,0,,2850.0,17188,E1a with the tree built without timing; repair buffers 8000
+fic_top_repair_E2a,2026-12-23,f2c1881-dirty,fic_top,global route,73.5,0.0,10.0,0,,2691.8,14657,scan chains reordered behind the tree by leaf latest first; repair buffers 5380 (hold 965)
+fic_top_repair_E2b,2026-12-23,f2c1881-dirty,fic_top,global route,80.4,0.0,9.7,0,,2700.2,14723,E2a with leaves in 5 ps bins; repair buffers 5444 (hold 1138)
+fic_top_repair_E2d,2026-12-23,f2c1881-dirty,fic_top,global route,60.8,0.0,10.2,0,,2705.5,14841,E2a with the tree built without timing; repair buffers 5595 (hold 1178)
+fic_top_repair_E2c,2026-12-23,f2c1881-dirty,fic_top,global route,70.6,0.0,10.2,0,,2655.3,14340,E2a with delay cells for hold repair; repair buffers 5063 (hold 645)
+fic_top_repair_E3,2026-12-23,f2c1881-dirty,fic_top,global route,34.8,0.0,2.4,1,,2302.0,10985,E2c with electrical repair buffers pruned at 200 ps; repair buffers 1708 at global route and 2114 after the ECO
+fic_top_repair_F1,2026-12-23,f2c1881-dirty,fic_top,global route,34.3,0.0,8.9,1,,2352.2,11568,E3 keeping 12 ps over the hold margin then hold repair again; repair buffers 2291 and 2744 after the ECO
+fic_top_repair_F3,2026-12-23,f2c1881-dirty,fic_top,global route,34.3,0.0,8.4,1,,2338.8,11457,E3 pruned at 250 ps; one routed slew miss and the ECO rebuffered 1850 nets; 4030 after the ECO
+fic_top_repair_G1,2026-12-23,f2c1881-dirty,fic_top,global route,38.6,0.0,1.5,1,,2290.1,10714,E3 without output port buffers; repair buffers 1437 and 1939 after the ECO
+release_signoff,2026-12-24,cf765a0,fic_top,signoff,46.3,0.0,7.1,1,0,2325.6,11391,release 1.1 attempt: SIGNOFF FAIL in electrical only; pruning took the scan_en tree (1141 pins over the slew limit) and 324 ports' only buffers; tile SIGNOFF PASS
+release_signoff,2026-12-24,a2843da,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,release 1.1 attempt: SIGNOFF PASS; DEF and views byte for byte those of 1574866
+release_signoff,2026-12-24,a2843da,fic_top,signoff,45.3,0.0,10.7,1,0,,11469,release 1.1 attempt: SIGNOFF FAIL in electrical only (scan_en tree 1084 pins over at SS); 2192 repair buffers; own power 8.30 mW at TT; 24 of 25 own checks passed
+fic_top_repair_H1,2026-12-24,8fbe798,fic_top,signoff,45.8,0.0,10.3,,,,11735,top flow of 8fbe798 on the a2843da tile; signoff --only electrical and slack PASS; 2458 repair buffers
