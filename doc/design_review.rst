@@ -310,6 +310,7 @@ in the top's flow alone.
        the kit's delay cells. At global route the slew and wire-length
        buffers are taken out on trial and stay out where the loads keep
        at most 200 ps of slew and the paths their margins.
-     - Top repair buffer record: classes before, trials at the tree and
-       global route, and the release runs towards 1.1. The target of 1,500
-       repair buffers is missed and listed in the pending list.
+     - Top repair buffer record: classes before and after, trials at the
+       tree and global route, and the release runs towards 1.1. Release
+       1.1 has 2,458 repair buffers in 11,735 placed cells; the target of
+       1,500 repair buffers is missed and listed in the pending list.

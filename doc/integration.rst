@@ -15,7 +15,8 @@ such blocks. Each has its own pins, clocks, resets, supplies and
 What the ports and registers do is given in the
 :doc:`interface specification <interface>`, and the floorplan in the
 :doc:`region plan <plan>`. Layout figures on this page are from the final
-layout of the release run unless a table names another run.
+layout of the release 1.1 run (commit fba0a18) unless a table names another
+run.
 
 Pins
 ----
@@ -153,19 +154,19 @@ either, read at a 20 ps transition on the pin.
 ========== ====== ======= ================ ================ ================
 clock      corner mean    registers        tile clock pins  Liberty view
 ========== ====== ======= ================ ================ ================
-fab_clk    SS     315.2   303.7 to 326.4   166.6 to 179.0   278.2 to 332.5
-fab_clk    TT     233.0   222.6 to 242.0   117.4 to 128.0   207.4 to 240.2
-fab_clk    FF     188.1   178.5 to 194.8   90.4 to 99.9     162.5 to 193.2
-bus_clk    SS     153.5   150.2 to 155.7                    129.3 to 142.3
-bus_clk    TT     114.3   111.7 to 115.7                    99.6 to 108.9
-bus_clk    FF     92.4    90.2 to 94.2                      82.5 to 90.4
-reg_clk    SS     205.7   200.2 to 213.0                    176.2 to 200.4
-reg_clk    TT     149.7   145.4 to 154.4                    131.6 to 148.4
-reg_clk    FF     118.9   114.8 to 124.3                    106.0 to 120.9
+fab_clk    SS     318.4   306.6 to 329.6   168.4 to 180.5   280.9 to 333.7
+fab_clk    TT     235.3   224.9 to 244.8   118.7 to 129.0   208.6 to 241.0
+fab_clk    FF     189.9   180.4 to 197.1   91.4 to 100.5    163.4 to 195.0
+bus_clk    SS     155.4   152.2 to 157.9                    130.0 to 143.2
+bus_clk    TT     115.7   113.1 to 117.4                    100.2 to 109.6
+bus_clk    FF     93.3    90.9 to 95.4                      82.8 to 91.1
+reg_clk    SS     207.5   200.9 to 214.9                    177.2 to 202.6
+reg_clk    TT     150.9   146.2 to 154.9                    132.4 to 148.5
+reg_clk    FF     119.9   115.5 to 123.7                    106.7 to 120.4
 ========== ====== ======= ================ ================ ================
 
 The tile clock pins are driven early by the tile's own insertion delay
-(140.5 ps ahead of the register mean at SS), so that registers on both sides
+(141.9 ps ahead of the register mean at SS), so that registers on both sides
 of a tile boundary are clocked together. They are not sinks of the chip's
 tree.
 
@@ -421,10 +422,15 @@ Known limits
   region itself. ``fab_pgood`` and the reset pins carry setup arcs in the
   Liberty views, although they are asynchronous inputs.
 - The top's own chains 32, 33, 35 and 36 lie in the north strip while their
-  pins sit on the south edge, so their first and last links are long. In
-  the final layout of the release run they are 135.4 to 240.2 um, the
-  longest on chain 35. Only another pin placement or band split would
-  shorten them. They are timed in shift mode like every other link.
+  pins sit on the south edge, and since release 1.1 every own chain starts
+  at the latest-clocked leaf of its tree wherever that leaf lies, so the
+  first and last links are long. In the final layout of release 1.1 those
+  of chains 32 to 36 run 103.5 to 326.3 um from pin to flop pin (Manhattan
+  distance), the longest into chain 35's first flop (239.8 um in the
+  layout of 1.0 by the same measure). Only another pin placement, band
+  split or chain start would shorten them. They are timed in shift mode
+  like every other link, with +352.4 ps of shift setup at SS in the top's
+  sign-off.
 - Words in flight are lost when ``fab_pgood`` falls with the clamps open.
   The stream in units are emptied, and words inside the kernel are gone
   with the tiles' state, while the stream out units still deliver what

@@ -27,8 +27,8 @@ Cell counts
 level      module         instances    first estimate   placed cells     placed in total
 ========== ============== ============ ================ ================ ===============
 tile       ``fic_tile``   8            23,000           15,216           121,728
-top        ``fic_top``    1            12,000           17,000           17,000
-region                                 196,000                           138,728
+top        ``fic_top``    1            12,000           11,735           11,735
+region                                 196,000                           133,463
 ========== ============== ============ ================ ================ ===============
 
 The first estimate was corrected by two runs. The tile sizing run found
@@ -40,11 +40,14 @@ run), since its flops and the repair buffers of the long links outweigh the
 logic that the estimate counted. The synthesis ceilings of the
 specification are twice these corrected sizes, 30,000 cells for the tile
 and 42,000 for the top. Clock gating then took the enable multiplexers out
-of the top's banks, and the top now has 17,000 placed cells (top clock
-gating record). No logic is added to reach the first estimate.
+of the top's banks, which brought the top to 17,000 placed cells (top clock
+gating record). Release 1.1 reordered the top's scan chains by clock tree
+leaf and took out the repair buffers that no limit or margin needs, and the
+top now has 11,735 placed cells (top repair buffer record). No logic is
+added to reach the first estimate.
 
 The unique logic, the RTL that synthesis sees once, is one tile and the top,
-about 15,200 + 17,000 = 32,200 cells. The region uses no SRAM, so the frame
+about 15,200 + 11,700 = 26,900 cells. The region uses no SRAM, so the frame
 buffer and the stream FIFOs are built from flops.
 
 The tile's size follows ``WORD_TRACKS``, the number of word tracks per side.

@@ -192,24 +192,93 @@ electrical,slack`` passed it::
     PASS  slack        54 of 54 items passed
 
 with +45.8 ps setup at SS in func, +10.3 ps hold at FF in every mode and
-+352.4 ps shift setup at SS. No whole release run of 8fbe798 has been made.
++352.4 ps shift setup at SS.
+
+Release 1.1 is commit fba0a18, whose flow is that of 8fbe798. Its release
+run on a clean checkout with the lock beside it rebuilt both levels and
+gave the same top layout as H1 (2,458 repair buffers, 11,735 placed cells),
+with these report lines::
+
+    SIGNOFF PASS fic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    25 passed, 0 failed
+    ECO: repair of hold, 131 cells inserted, 5 resized, 0 moved, 0 removed, 247 nets rerouted
+
+and ``signoff run --release`` passed both levels (release record). The
+top's ECO stage read +41.6 ps setup at SS and +2.5 ps hold at FF on the
+routed wires before its repair, and +12.1 ps hold after it.
+
+Classes in release 1.1
+----------------------
+
+``make analysis-repair`` on the release build of fba0a18 (top
+``final.def`` sha256 7301aef35155):
+
+=========================== =========== ====== ============= ======= =======
+repair step                 placement   tree   global route  ECO     total
+=========================== =========== ====== ============= ======= =======
+hold                        0           469    176           131     776
+placement buffering         925         35     0             0       960
+slew and load               4           0      145           0       149
+wire length                 13          0      60            0       73
+input port buffers          0           0      22            0       22
+output port buffers         0           0      478           0       478
+logic rebuilt (inverters)   6           10     0             0       16
+=========================== =========== ====== ============= ======= =======
+
+The output port buffers again include the 32 of the clamped scan outputs.
+Detailed routing added no cell. The hold buffers by the path they pad,
+with the clock skew behind each class at FF as above:
+
+=========================== ======== ==========================================
+hold class                  buffers  skew, ps (min, p10, p50, p90, max)
+=========================== ======== ==========================================
+from input ports            460      12.8, 21.0, 27.1, 30.3, 34.9
+scan, flops of two gates    211      13.9, 18.1, 27.7, 29.0, 36.5
+functional, flop to flop    72       25.4, 25.8, 31.0, 32.5, 32.6
+scan, gated and free        18       16.0, 17.6, 27.5, 28.6, 30.0
+to output ports             8        (no capture clock)
+functional, at a tile pin   6        121.4, 122.0, 122.5, 123.6, 123.6
+scan, both free             1        13.3
+=========================== ======== ==========================================
+
+The hold buffers on scan hops between gates fell from 2,681 to 211 with
+the reorder, and those from input ports from 705 to 460; a delay cell gives
+more delay than the buffers that 1.0's hold repair used. The pruning left
+960 of placement's buffers and 222 slew and wire-length buffers, with a
+median setup slack through them at SS of 387 ps, 500 ps and 692 ps. These
+were either not tried (a port's only buffer, nets that the flow's timer
+leaves without slew, and the trees of ``scan_en`` and ``test_mode``) or
+failed the trial's slew or margin test; 273 of them lie on no timed path
+under the func constraints, where ``scan_en`` and ``test_mode`` are held
+by case analysis.
 
 Result
 ------
 
-================================ =============== =============== ===============
-figure                           release 1.0     a2843da run     H1 (8fbe798)
-================================ =============== =============== ===============
-timing repair buffers            7,719           2,192           2,458
-hold buffers                     3,492           793
-slew, wire and placement buffers 3,727           899
-port buffers                     500             500
-placed cells (flow)              17,000          11,469          11,735
-setup, func SS (sign-off)        +31.3 ps        +45.3 ps        +45.8 ps
-hold, FF, every mode (sign-off)  +8.0 ps         +10.7 ps        +10.3 ps
-top SLVT share (flow)            6.7%            12.7%           12.5%
-top's own power, TT              9.50 mW         8.30 mW         not run
-================================ =============== =============== ===============
+================================ =============== =============== =============== ===============
+figure                           release 1.0     a2843da run     H1 (8fbe798)    release 1.1
+================================ =============== =============== =============== ===============
+timing repair buffers            7,719           2,192           2,458           2,458
+hold buffers                     3,492           793                             776
+slew, wire and placement buffers 3,727           899                             1,182
+port buffers                     500             500                             500
+placed cells (flow)              17,000          11,469          11,735          11,735
+setup, func SS (sign-off)        +31.3 ps        +45.3 ps        +45.8 ps        +45.8 ps
+hold, FF, every mode (sign-off)  +8.0 ps         +10.7 ps        +10.3 ps        +10.3 ps
+shift setup, SS (sign-off)       +347.1 ps       +352.2 ps       +352.4 ps       +352.4 ps
+top SLVT share (target check)    6.7%            12.7%           12.5%           12.5%
+region SLVT share (target check) 17.6%           18.7%                           18.7%
+top's own power, TT              9.50 mW         8.30 mW         not run         8.32 mW
+- sequential                     2.99 mW         3.57 mW                         3.57 mW
+- clock                          2.13 mW         2.14 mW                         2.14 mW
+- combinational                  4.38 mW         2.58 mW                         2.61 mW
+- leakage (in the above)         0.069 mW        0.064 mW                        0.066 mW
+flat setup SS, hold FF           +16.9, +7.8 ps                                  +30.1, +8.9 ps
+================================ =============== =============== =============== ===============
+
+The release 1.1 column is from its release run (fba0a18); the flat timing
+is over all paths, setup in func and hold in every mode.
 
 The classes of the a2843da run come from the same scripts. Its hold
 buffers by class: 474 from input ports, 216 on scan hops between gates, 72

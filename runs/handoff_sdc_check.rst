@@ -72,3 +72,31 @@ Not checked
   refused as it must be (``SDC CHECK FAIL: fic_tile func setup differs by
   975.1023 ps``).
 - A session with the FF libraries alone was not run on the hand-off files.
+
+Release 1.1
+-----------
+
+The release run of fba0a18 built the hand-off folder and ran the check
+again, on the tile's ``final.odb`` (7599f74f2ed1..., as in 1.0) with
+``spef/fic_tile.spef`` (0281e462e416...) and the top's ``final.odb``
+(7359bd3243ce...) with ``final_ss.spef`` (9786536f9882...) and
+``final_ff.spef`` (8b8b4c6ec51d...). The manifest names the commit
+``fba0a18...-dirty`` for the same reason as in 1.0: the checkout held the
+recorded figures and pictures that the run had written. The lint passed
+all six files (5532 constraints in each of the tile's, 3070 to 3071 in the
+top's), and all six pairs agree, in ps:
+
+======== ====== ================= =============== ================ ============== ============
+level    mode   setup SS sign-off setup SS plain  hold FF sign-off hold FF plain  largest diff
+======== ====== ================= =============== ================ ============== ============
+fic_tile func   10.9519           10.9519         9.1269           9.1269         0.0000
+fic_tile off    10.9519           10.9519         9.1269           9.1269         0.0000
+fic_tile shift  4537.5811         4537.5811       9.1269           9.1269         0.0000
+fic_top  func   41.6025           41.6025         12.1058          12.1058        0.0000
+fic_top  off    44.0734           44.0734         12.1058          12.1058        0.0000
+fic_top  shift  339.5543          339.5543        12.1058          12.1058        0.0000
+======== ====== ================= =============== ================ ============== ============
+
+The bad input of the check did not run in this release run. ``make
+handoff-sdc-check-bad`` ran on its files after it and was refused as it
+must be (``SDC CHECK FAIL: fic_tile func setup differs by 975.1023 ps``).

@@ -112,3 +112,24 @@ The last bad input had scaled the power by 2. On the gated top that gives
 20.39 mV on VSS, still under the limit, so the analysis passed it and
 ``make analyses`` failed on its bad inputs. The factor was raised to 4
 (commit bd68922), and ``make analyses-bad`` then passed on the same build.
+
+Release 1.1
+-----------
+
+``make analysis-ir-drop`` ran again on the release run of fba0a18, whose
+sign-off runs read fic_tile ``final.def`` sha256 cb4878b66423 (as in 1.0)
+and fic_top ``final.def`` sha256 7301aef35155. The tile's drop is
+unchanged; the top's drop fell with the repair buffers taken out:
+
+======== ========= ========= ======== =========== ============ ======== ======
+net      top worst top at    tile     end to end  x 1.25       margin   result
+         mV        tiles mV  mV       at peak mV  mV (%)       mV
+======== ========= ========= ======== =========== ============ ======== ======
+VDD_FAB  7.59      7.59      1.83     9.43        11.78 (1.68) 9.22     pass
+VDD_AON  8.40      -         -        8.40        10.49 (1.50) 10.51    pass
+VSS      9.57      7.93      1.50     9.57        11.96 (1.71) 9.04     pass
+======== ========= ========= ======== =========== ============ ======== ======
+
+The worst end-to-end VSS path, the top's worst cell plus the tile's worst,
+is 13.84 mV (1.98%) at 1.25 times the peak power, against 21 mV. The
+committed drop maps are those of this run.

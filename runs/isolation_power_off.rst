@@ -109,3 +109,15 @@ each was refused:
 The record's own script, ``scripts/analysis_isolation.py``, refused an
 isolation log without its verdict line in ``make analyses-bad`` (``no
 verdict line``).
+
+Release 1.1
+-----------
+
+Both checks ran again in the release run of fba0a18, in its own checks and
+in ``make analysis-isolation``, on fic_top ``final.v`` sha256 bf6570f8a1b7.
+The RTL is that of 1.0, and only the top's repair buffers and scan order
+changed. The isolation check followed 7200 tile outputs to 168 clamps, found
+168 of 168 enabled from ``u_power_ctrl.clamp$_DFFE_PP_`` and passed, and
+the power-off simulation gave ``POWER OFF PASS: no output unknown at 2829
+samples, 1208 bus words intact``. Both bad inputs were refused in that
+run's own checks.

@@ -177,3 +177,30 @@ check-scan-top-bad  the scan-output clamp of tile 0's first chain held enabled i
 All six refused their inputs with every expected text on the layout above.
 With four threads the good runs took under a minute each, flat timing the
 longest (62 s for three modes).
+
+Release 1.1
+-----------
+
+The release run of fba0a18 ran the same 25 targets in its ``make
+signoff``, on the tile's final files (as in 1.0) and the top's final files
+of 1.1, and all 25 passed, every bad input refused. Flat timing, worst
+slack of each mode in ps, register to register and over all paths:
+
+====== ============ =========== ============ =========== =====================
+mode   setup at SS  hold at SS  setup at FF  hold at FF  all paths, setup SS,
+                                                         hold FF
+====== ============ =========== ============ =========== =====================
+func   +46.9        +20.6       +413.2       +9.1        +30.1, +9.1
+off    +46.9        +20.6       +413.2       +9.1        +28.4, +8.9
+shift  +339.6       +20.6       +606.6       +9.1        +339.6, +9.1
+====== ============ =========== ============ =========== =====================
+
+The links keep +130.0 ps (channel), +108.6 ps (spine) and +165.5 ps
+(loopback) at SS setup and +56.1, +63.5 and +67.3 ps at FF hold. The tile
+clock pins lie within 12.1 ps at SS and 9.2 ps at FF. The targets that
+moved: the top has 11,735 cells at its final stage and a SLVT share of
+12.5%, and the region 18.7% (tile after its tree and the top's final
+stage, 115,559 cells); the end-to-end drop at 1.25 times the peak power is
+1.68% on VDD_FAB, 1.50% on VDD_AON and 1.98% on VSS. Every other figure of
+the targets table is as in 1.0.
+

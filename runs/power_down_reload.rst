@@ -124,3 +124,13 @@ Not checked
 - Each test ran with one seed, so the fall of power good in ``power_loss``
   was placed at one point of the fab_clk cycle.
 - The runs are on the RTL and on netlists without delays.
+
+Release 1.1
+-----------
+
+``make analysis-bench`` ran again on the release run of fba0a18. The RTL
+and bench are those of 1.0 (sources sha256 a24046fa3886, as above), the
+bench check passed its 17 items, and the test ``power`` gave the same lines
+(``words delivered 600 600 600 600`` at 3302.3 ns and 5559.3 ns, then
+``BENCH PASS``). The bench runs the RTL, so the layout changes of 1.1 do
+not reach it.

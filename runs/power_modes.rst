@@ -118,3 +118,35 @@ Seen to fail
 ``make analyses-bad`` removes the macro row from a copy of the
 full-bus report, and ``scripts/analysis_power.py`` refused it with
 ``off_bus.json: no row Macro``.
+
+Release 1.1
+-----------
+
+``make analysis-power`` ran again on the release run of fba0a18 (fic_top
+``final.def`` sha256 7301aef35155, ``final.odb`` 7359bd3243ce,
+``final_tt.spef`` b92afbbee617; the tile as in 1.0). In mW:
+
+=================== ============== ============ ============
+func, sign-off, TT  region         top's own    one tile
+=================== ============== ============ ============
+total               95.344         8.321        10.878
+internal            47.097         4.850        5.281
+switching           47.703         3.405        5.537
+leakage             0.544          0.066        0.060
+clock               8.304          2.142        0.770
+sequential          25.584         3.572        2.752
+combinational       61.455         2.607        7.356
+=================== ============== ============ ============
+
+=========================== ============ ============
+off, top's own              bus idle     bus full
+=========================== ============ ============
+total                       2.8750       5.7988
+clock                       1.6392       1.6392
+sequential                  1.1937       2.2723
+combinational               0.0421       1.8872
+leakage                     0.0667       0.0667
+=========================== ============ ============
+
+The off figures are our own estimate with the activities stated above, as
+in 1.0.

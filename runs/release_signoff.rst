@@ -1,6 +1,79 @@
 Release sign-off run
 ====================
 
+Release 1.1
+-----------
+
+Release 1.1 was judged on a clean checkout of commit fba0a18 whose parent
+folder holds the locked limits and the locked testbench, with an empty
+build folder. ``make signoff`` rebuilt the tile and the top from the RTL
+to GDS through their ECO stages, wrote both levels' views, ran the whole
+sign-off of each level in the func, off and shift modes at SS, TT and FF
+with their figures recorded, and then the 25 own checks with their bad
+inputs. After it, ``make analyses``, ``make handoff``, ``make
+handoff-sdc-check`` and the layout pictures ran on the same build, beside
+``signoff run --release`` of the top and then of the tile::
+
+    === tile-signoff passed in 2014 s
+    SIGNOFF PASS fic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    === top-signoff passed in 3487 s
+    SIGNOFF PASS fic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    25 passed, 0 failed
+    make signoff exit 0
+    signoff run -j 8 signoff/fic_top.toml --release
+    SIGNOFF PASS fic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff run -j 8 signoff/fic_tile.toml --release
+    SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check compared the project with the locked limits at both levels
+(``PASS lock 3 of 3 items passed`` in the top's release run). The rebuilt
+tile's ``final.def`` and its LEF and three Liberty views are byte for byte
+those of a rebuild of 1574866 (``final.def`` sha256 cb4878b66423), and its
+GDS holds the same cells and geometry (the files differ only in their
+time stamps). The top's ECO stage repaired hold on the routed wires::
+
+    ECO: repair of hold, 131 cells inserted, 5 resized, 0 moved, 0 removed, 247 nets rerouted
+
+with +41.6 ps setup at SS and +2.5 ps hold at FF before it and +12.1 ps
+hold after it, by the flow's own timing on extracted wires. The tile's ECO
+stage found nothing to repair.
+
+=================================== ============ ============ ============
+figure                              fic_tile     fic_top      limit
+=================================== ============ ============ ============
+setup slack, worst (SS, all modes)  +22.5 ps     +45.4 ps     0
+setup slack, func SS                +22.5 ps     +45.8 ps     0
+hold slack, worst (FF)              +8.9 ps      +10.3 ps     0
+shift setup slack (SS)              +4541 ps     +352.4 ps    0
+port registers from the mean, SS    5.2 ps       12.8 ps      45.5 ps
+clock slew (TT)                     28.9 ps      24.0 ps      60 ps
+static drop                         0.26%        1.37%        0.6%, 1.8%
+placed cells                        15,216       11,735
+synthesis cells                     11,711       8,627        30,000, 42,000
+die area                            3,998.7 um2  49,759.3 um2 4,000, 49,800
+power at the workload               10.9 mW      95.3 mW
+line and branch coverage            100%, 100%   99.6%, 99.3% 90%
+mutants caught, control mutants     100%, 100%   96.7%, 100%  85%, 70%
+=================================== ============ ============ ============
+
+The top's drop by net, each at its worst point::
+
+    drop/VDD_AON 1.1994% = 8.4 mV at u_stream_in_1.entry_1[14]$_DFF_P_ (116.343, 156.6)
+    drop/VDD_FAB 1.0849% = 7.59 mV at u_tile_0 (41.121, 114.417)
+    drop/VSS 1.3671% = 9.57 mV at hold6196 (117.774, 155.79)
+
+``make analyses`` ran its six analyses and their bad inputs, all passing,
+and ``make handoff-sdc-check-bad`` ran on the same build after it. The
+recorded figures are in ``runs/signoff.csv``; the top's moved from those of
+1.0 with its layout, and the tile's are unchanged. The figures of each
+analysis in 1.1 are in its record's Release 1.1 section, and the repair
+buffer classes in the top repair buffer record.
+
+The items left out in 1.0 (below) are left out in 1.1 as well.
+
+Release 1.0
+-----------
+
 Release 1.0 was judged on a clean checkout of commit 1574866 whose parent
 folder holds the locked limits, with an empty build folder. ``make signoff``
 rebuilt the tile and the top from the RTL to GDS through their ECO stages,
@@ -67,7 +140,7 @@ build. The hand-off folder, its SDC check and both pictures were built
 after it.
 
 Not checked or left out
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top is timed on the tile's Liberty views, not flat. Flat timing is
   an own check, which passed in this run (+16.9 ps setup at SS, +7.8 ps
@@ -88,5 +161,4 @@ Towards release 1.1
 Two release runs on clean checkouts, of cf765a0 and of a2843da, failed the
 top's electrical check on the ``scan_en`` tree after the top's buffer
 pruning, while the tile passed in both. The runs, the cause and the fix in
-8fbe798 are in the top repair buffer record. No whole release run of
-8fbe798 has been made.
+8fbe798 are in the top repair buffer record.

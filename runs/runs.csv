@@ -44,3 +44,5 @@ release_signoff,2026-12-24,cf765a0,fic_top,signoff,46.3,0.0,7.1,1,0,2325.6,11391
 release_signoff,2026-12-24,a2843da,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,release 1.1 attempt: SIGNOFF PASS; DEF and views byte for byte those of 1574866
 release_signoff,2026-12-24,a2843da,fic_top,signoff,45.3,0.0,10.7,1,0,,11469,release 1.1 attempt: SIGNOFF FAIL in electrical only (scan_en tree 1084 pins over at SS); 2192 repair buffers; own power 8.30 mW at TT; 24 of 25 own checks passed
 fic_top_repair_H1,2026-12-24,8fbe798,fic_top,signoff,45.8,0.0,10.3,,,,11735,top flow of 8fbe798 on the a2843da tile; signoff --only electrical and slack PASS; 2458 repair buffers
+release_signoff,2026-12-24,fba0a18,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,release 1.1: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; DEF and views byte for byte those of 1574866; ECO nothing to repair
+release_signoff,2026-12-24,fba0a18,fic_top,signoff,45.4,0.0,10.3,0,0,2394.5,11735,release 1.1: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; 2458 repair buffers; own power 8.32 mW at TT; drop 1.20% VDD_AON 1.08% VDD_FAB 1.37% VSS; ECO 131 hold cells; 25 of 25 targets passed

@@ -119,3 +119,15 @@ chain (``chain 32 is cut``). ``make
 analyses-bad`` gave ``scripts/analysis_scan.py`` a copy of the bench whose
 clock toggles every 10 ns, and it was refused with ``the bench shifts at
 20 ns``.
+
+Release 1.1
+-----------
+
+``make analysis-scan`` ran again on the release run of fba0a18: fic_tile
+``final.v`` sha256 378aa821ba50 and fic_top ``final.v`` sha256
+bf6570f8a1b7. The top's chains now visit their flops by clock tree leaf
+(top repair buffer record), and their count, clocks, pins and lengths are
+those above: every one of the 18,635 flops of the region is on a chain, the
+top's own chains hold 569, 570, 569, 570 and 570 (fab_clk), 578 (bus_clk)
+and 376 and 377 (reg_clk) flops, and the shift simulation gave ``SCAN SHIFT
+PASS: 40 chains`` with 14090 bits compared, 0 mismatches and 0 unknown.

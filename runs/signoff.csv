@@ -19,16 +19,16 @@ fic_tile,timed_endpoints,13656
 fic_tile,wire_length_um,138121
 fic_top,bench_bus_words_per_cycle,1
 fic_top,bench_edge_words_per_cycle,8
-fic_top,cell_area_um2,2866.87
+fic_top,cell_area_um2,2394.47
 fic_top,core_area_um2,49588.3
 fic_top,die_area_um2,49759.3
 fic_top,excepted_endpoints,789
 fic_top,exceptions,21
-fic_top,hold_slack_ns,0.008022
+fic_top,hold_slack_ns,0.01028
 fic_top,max_delays_ns,5.909
 fic_top,period_ns,0.909
-fic_top,power_mw,96.5269
-fic_top,setup_slack_ns,0.031335
+fic_top,power_mw,95.3437
+fic_top,setup_slack_ns,0.04538
 fic_top,synth_cells,8627
-fic_top,timed_endpoints,45107
-fic_top,wire_length_um,256963
+fic_top,timed_endpoints,45117
+fic_top,wire_length_um,266758
