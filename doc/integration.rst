@@ -402,6 +402,8 @@ file                           contents
 ``LEVEL_scan.csv``             each chain's pins, clock, scan enable, length, inversion, and first and
                                last flop
 ``LEVEL_scan_order.csv``       every flop of every chain in shift order
+``LEVEL_spares.csv``            every spare cell with its cell, lower left corner, orientation, group and
+                               the tie net of each input
 ``fic_top.upf``                the two domains and their supply states, with no isolation and no level
                                shifting at the fabric's boundary
 ``fic_top_bumps.csv``          each bump's name (row letter and column number), net, layer and centre

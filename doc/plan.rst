@@ -530,6 +530,54 @@ logic after the register, because the clamp register is itself on a fab_clk
 chain and would otherwise take scan data during shift. At 100 MHz one load
 of the longest chain takes at most 10 us.
 
+Spare cells
+-----------
+
+Both levels carry a reserve of spare cells, so that a fault found after the
+base layers are released can be fixed in metal alone. The cells stand in
+groups, and a group holds what the likely fixes of this RTL need. A changed
+decode of a select code, a frame address or a register address takes NAND2,
+NOR2 and an inverter. An enable that must be inverted or gated takes an
+inverter and a NAND2 or NOR2. A changed multiplexer select, or a sticky flag
+with a set and a clear, fits an AOI21 or OAI21 with an inverter. A parity or
+compare bit takes the XOR2 or XNOR2. One more register, such as a status bit
+or a pipeline stage, takes the scan flop, and the buffer drives a changed
+net over a longer distance. The flop is the design's own scan flop, whose
+only output is QN, so the inverters also serve to restore its polarity.
+
+================ ========================== ===== =======================================
+kind             cell                       count use
+================ ========================== ===== =======================================
+inverter         ``INVx1_ASAP7_75t_L``      2     inverted enable or select, flop polarity
+NAND2            ``NAND2xp5_ASAP7_75t_L``   2     decode term, gated enable
+NOR2             ``NOR2xp33_ASAP7_75t_L``   2     decode term, gated enable
+AOI21            ``AOI21xp5_ASAP7_75t_L``   1     multiplexer select, flag set and clear
+OAI21            ``OAI21xp5_ASAP7_75t_L``   1     multiplexer select, flag set and clear
+XOR2             ``XOR2xp5_ASAP7_75t_L``    1     parity, compare, toggle
+XNOR2            ``XNOR2xp5_ASAP7_75t_L``   1     equality compare
+buffer           ``BUFx2_ASAP7_75t_L``      1     drive of a changed net
+scan flop        ``SDFHx1_ASAP7_75t_L``     1     one more register
+tie high         ``TIEHIx1_ASAP7_75t_L``    1     tie of the NAND2 and AOI21 inputs
+tie low          ``TIELOx1_ASAP7_75t_L``    1     tie of every other input
+total                                       14
+================ ========================== ===== =======================================
+
+The reserve is about 1% of each level's placed cells. The tile has twelve
+groups on a grid of four by three over its rows, 168 cells. The top has ten
+groups, 140 cells, where its flops are: five along the north strip, three on
+the spine and two at the south edge, where the reset synchronizers of the
+bus stages sit. No flop of a level may be farther from the nearest complete
+group than 20 um in the tile and 40 um at the top.
+
+The groups are placed after global placement and legalized with the other
+cells. Every input is tied to the group's tie cells, and every output is
+left open. The gates, the tie cells and their nets are dont_touch from the
+start, and the flops from the end of the clock tree stage, because a
+dont_touch flop stops the tree builder. No spare is on a scan chain or a
+clock tree, and the repairs, the buffer pruning and the ECO stage neither
+change nor count them. The tile's spares are on VDD_FAB and the top's on
+VDD_AON. The hand-off lists every spare with its place, group and tie nets.
+
 Layers
 ------
 

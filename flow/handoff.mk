@@ -52,7 +52,7 @@ endef
 
 # $(1) level
 define handoff_level
-HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v _scan.csv _scan_order.csv \
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v _scan.csv _scan_order.csv _spares.csv \
 	$(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 
 # copies
@@ -108,6 +108,14 @@ $(HANDOFF)/$(1)/$(1)_scan.csv $(HANDOFF)/$(1)/$(1)_scan_order.csv &: $(HANDOFF)/
 	mv $(HANDOFF_WORK)/$(1)/$(1)_scan.csv $(HANDOFF_WORK)/$(1)/$(1)_scan_order.csv $(HANDOFF)/$(1)/
 	@$$(call handoff_record,$(HANDOFF)/$(1)/$(1)_scan.csv)
 	@$$(call handoff_record,$(HANDOFF)/$(1)/$(1)_scan_order.csv)
+
+# spare cells placed in the final DEF, refused unless every input is on its group's tie net
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(HANDOFF_FROM_$(1))/final.def scripts/handoff_spares.py
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	python3 scripts/handoff_spares.py --def $$< --lef $(KIT_LEFS) --output $$@.part \
+		> $(HANDOFF_LOGS)/$(1)_spares.log; status=$$$$?; cat $(HANDOFF_LOGS)/$(1)_spares.log; exit $$$$status
+	mv $$@.part $$@
+	@$$(call handoff_record,$$@)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -131,6 +139,8 @@ HANDOFF_NOTE_SDC = fic_tile/*.sdc and fic_top/*.sdc: written by write_sdc from o
 	with the SS and FF libraries, port budgets counted from a register's clock pin (-reference_pin)
 HANDOFF_NOTE_BUMPS = fic_top/fic_top_bumps.csv: bump centres in um from the die's lower left corner. The bumps are not \
 	drawn in the GDS, and each lands on the straps of its net on the layer given
+HANDOFF_NOTE_SPARES = fic_tile/fic_tile_spares.csv and fic_top/fic_top_spares.csv: spare cells of the final DEF, one row \
+	a cell, with the lower left corner in um, the orientation, the group and the tie net of every input pin
 
 .PHONY: handoff handoff-sdc-check handoff-sdc-check-bad
 handoff: $(HANDOFF)/MANIFEST
@@ -138,7 +148,30 @@ handoff: $(HANDOFF)/MANIFEST
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/handoff.mk
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --origin $(HANDOFF_WORK)/origin \
 		--notes $(HANDOFF_WORK)/notes --note "$(HANDOFF_NOTE_SPEF)" --note "$(HANDOFF_NOTE_SDC)" \
-		--note "$(HANDOFF_NOTE_BUMPS)" --output $@
+		--note "$(HANDOFF_NOTE_BUMPS)" --note "$(HANDOFF_NOTE_SPARES)" --output $@
+
+# The spare table must be refused for an input off its tie net, a group
+# without ties and a DEF without spares, each made from the tile's final DEF.
+HANDOFF_SPARES_BAD = $(HANDOFF_WORK)/spares_bad
+
+# $(1) bad DEF, $(2) expected text
+define handoff_spares_refuse
+	@if python3 scripts/handoff_spares.py --def $(1) --lef $(KIT_LEFS) --output $(basename $(1)).csv \
+		> $(basename $(1)).log 2>&1; then cat $(basename $(1)).log; echo "the spare table passed a bad DEF"; exit 1; fi
+	@grep -qF -- "$(2)" $(basename $(1)).log \
+		|| { cat $(basename $(1)).log; echo "the spare table failed, but not with '$(2)'"; exit 1; }
+	@echo "refused as expected: $(2)"
+endef
+
+.PHONY: handoff-spares-bad
+handoff-spares-bad: $(HANDOFF_FROM_fic_tile)/final.def scripts/handoff_spares.py
+	@rm -rf $(HANDOFF_SPARES_BAD) && mkdir -p $(HANDOFF_SPARES_BAD)
+	sed -E '0,/^(\s*- spare_g00_lo)\b/s//\1_moved/' $< > $(HANDOFF_SPARES_BAD)/off_tie.def
+	$(call handoff_spares_refuse,$(HANDOFF_SPARES_BAD)/off_tie.def,is on spare_g00_lo_moved, not on a tie net of g00)
+	sed -E '/^\s*- spare_g00_tie(hi|lo) /d' $< > $(HANDOFF_SPARES_BAD)/no_ties.def
+	$(call handoff_spares_refuse,$(HANDOFF_SPARES_BAD)/no_ties.def,group g00 has no tiehi and no tielo cell)
+	sed 's/spare_/kept_/g' $< > $(HANDOFF_SPARES_BAD)/none.def
+	$(call handoff_spares_refuse,$(HANDOFF_SPARES_BAD)/none.def,holds no spare cells)
 
 # Plain SDC against sign-off constraints
 # Each level and mode is timed twice on the final database with the SS and

@@ -29,6 +29,9 @@ def census(netlists, cells, top, chain_count):
         owner = path.split("/")[0] if "/" in path else top
         if cell.kind not in ("scan_flop", "flop", "latch", "clock_gate"):
             continue
+        if cell.kind == "scan_flop" and scan_shift.is_spare(path):
+            kinds[(owner if owner == top else "tiles", "spare_flop")] += 1
+            continue
         kinds[(owner if owner == top else "tiles", cell.kind)] += 1
         if cell.kind == "clock_gate":
             continue
@@ -120,8 +123,8 @@ def main():
     # storage cells
     rule = "================= ============ ============ ============ ============"
     lines += [rule, "cells             tile         eight tiles  top's own    region", rule]
-    for kind, label in (("scan_flop", "scan flops"), ("flop", "other flops"), ("latch", "latches"),
-                        ("clock_gate", "clock gates")):
+    for kind, label in (("scan_flop", "scan flops"), ("spare_flop", "spare flops"), ("flop", "other flops"),
+                        ("latch", "latches"), ("clock_gate", "clock gates")):
         one = tile[2][("fic_tile", kind)]
         eight = region[2][("tiles", kind)]
         own = region[2][("fic_top", kind)]
@@ -142,7 +145,8 @@ def main():
             for path, cell, reason in left_off[:20]:
                 lines.append(f"  {path} ({cell}): {reason}")
         else:
-            lines.append(f"{level}: every flop is on a chain; the clock gates are latch cells and hold no scan state")
+            lines.append(f"{level}: every flop but the spares is on a chain; the clock gates are latch cells "
+                         "and hold no scan state")
 
     # chains
     lines += ["", "chain lengths, flops:"]

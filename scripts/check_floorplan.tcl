@@ -33,15 +33,28 @@ proc microns {value} {
     return [format %.3f [expr {double($value) / $dbu}]]
 }
 
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 # utilization of cells and taps over the core
+# Spare cells take their room in the rows like any other cell, so the figure
+# with them is held to the target.
 set core [$block getCoreArea]
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
-set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
-puts [format "utilization %.3f, target %.2f" $utilization $target_utilization]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {$cell_area / $core_area}]
+puts [format "utilization %.3f, target %.2f (%.3f without spare cells)" \
+    $utilization $target_utilization [expr {($cell_area - $spare_area) / $core_area}]]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     fault [format "utilization %.3f is not within %.2f of %.2f" $utilization $utilization_tolerance $target_utilization]
 }
@@ -242,11 +255,18 @@ proc clock_root {pin} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm $kit(scan_input)] ne "NULL"} {
+    if {[$inst findITerm $kit(scan_input)] eq "NULL"} {
+        continue
+    }
+    if {[is_spare $inst]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
+puts "scan flops $scan_flops, spare flops $spare_flops on no chain"
 
 set chained 0
 set chains 0

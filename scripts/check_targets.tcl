@@ -60,10 +60,17 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 # cells by kind
 # Fillers and decaps are left out of the utilization, taps and end caps are
-# counted, and only logic cells count toward the threshold mix.
+# counted, and only logic cells count toward the threshold mix. Spare cells
+# count in the utilization, and apart from the logic cells.
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set logic_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
@@ -72,7 +79,13 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master isFiller] || $type eq "CORE_SPACER"} {
         continue
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+        continue
+    }
     if {[$master isEndCap] || $type in {CORE_WELLTAP CORE_ANTENNACELL}} {
         continue
     }
@@ -91,6 +104,7 @@ proc check_share {name cells slvt} {
     }
 }
 check_share $level $logic_cells $slvt_cells
+figure ${level}_spare_cells $spare_cells
 
 # clock gating
 # A flop is gated when its clock pin traces back to a clock port through
@@ -240,12 +254,18 @@ proc bank_of {name} {
     return [string range $name 0 $split]$register
 }
 
+# Spare flops have their clock tied low and are counted apart.
 set flops 0
+set spare_flops 0
 set gated 0
 set untraced 0
 set banks [dict create]
 foreach inst [$block getInsts] {
     if {[lindex [cell_kind [$inst getMaster]] 0] ne "flop"} {
+        continue
+    }
+    if {[is_spare $inst]} {
+        incr spare_flops
         continue
     }
     incr flops
@@ -288,6 +308,7 @@ dict for {bank counts} $banks {
 puts "clock gating $level: $flops flops, $gated gated, $ungated ungated ($loaded_flops enable-loaded in $loaded_banks banks)"
 figure gated_flops $gated
 figure ungated_flops $ungated
+figure spare_flops $spare_flops
 
 # ungated banks against the level's list
 # A bank counts as enable-loaded when at least half of its flops are,
@@ -393,11 +414,15 @@ set pin_faults [dict create]
 
 if {$level eq "tile"} {
     # utilization
+    # The figure with the spare cells is held to the target, because they
+    # fill the rows as any cell does. The one without them is the logic's.
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set utilization [expr {$cell_area / $core_area}]
     figure utilization [format %.3f $utilization]
+    figure utilization_without_spares [format %.3f [expr {($cell_area - $spare_area) / $core_area}]]
     if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-        fault [format "utilization %.3f is not within %.2f of %.2f" $utilization $utilization_tolerance $target_utilization]
+        fault [format "utilization %.3f is not within %.2f of %.2f (%.3f without spare cells)" $utilization \
+            $utilization_tolerance $target_utilization [expr {($cell_area - $spare_area) / $core_area}]]
     }
 
     # outline: the planned size, and about 10 um wider than high

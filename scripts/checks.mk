@@ -168,3 +168,22 @@ check-reset-x-top-bad: $(CELL_MODELS)
 	@! cmp -s rtl/fic_bus_pipe.v $(BAD_TOP)/reset/fic_bus_pipe.v || { echo "the bus stage was not changed"; exit 1; }
 	$(call expect_failure,check-reset-x-top-rtl TOP_CHECK_RTL="$(filter-out rtl/fic_bus_pipe.v,$(TOP_CHECK_RTL)) \
 		$(BAD_TOP)/reset/fic_bus_pipe.v" TOP_RESET_WORK=$(BAD_TOP)/reset,$(BAD_TOP)/reset/no_reset.log,RESET X ERROR: bus_out)
+
+# Spare cells
+# The report must refuse a copy of the routed tile with a group taken out, a group short of a
+# kind and an open spare input, and the good tile held to a reach it cannot meet.
+SPARE_BAD ?= $(CHECKS_BUILD)/bad_spares
+
+.PHONY: spare-report-bad
+spare-report-bad:
+	@test -f $(TILE_BUILD)/final.odb || { echo "no routed tile at $(TILE_BUILD)/final.odb"; exit 1; }
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)/broken $(SPARE_BAD)/reach
+	SPARE_DB=$(TILE_BUILD)/final.odb SPARE_BAD_DB=$(SPARE_BAD)/broken/final.odb \
+		$(call layout,tests/cases/break_spares.tcl) > $(SPARE_BAD)/break.log 2>&1 \
+		|| { tail -20 $(SPARE_BAD)/break.log; exit 1; }
+	$(call expect_faults,spare-report-tile SPARE_TILE_DB=$(SPARE_BAD)/broken/final.odb \
+		SPARE_TILE_REPORTS=$(SPARE_BAD)/broken,$(SPARE_BAD)/broken.log, \
+		group g05 is incomplete; it lacks spare_g02_xor2; \
+		spare_g07_nand2_1/B is not tied)
+	$(call expect_faults,spare-report-tile SPARE_REACH=5 SPARE_TILE_REPORTS=$(SPARE_BAD)/reach,$(SPARE_BAD)/reach.log, \
+		over the limit of 5.0 um)

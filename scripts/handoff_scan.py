@@ -143,6 +143,7 @@ def main():
     for row in rows:
         print(f"chain {row['chain']}: {row['length']} flops on {row['clock']}, scan enable {row['scan_enable']}, "
               f"{'inverting' if row['inverting'] == 'yes' else 'non-inverting'}")
+    print(f"spare flops: {len(tracer.spare_flops(design))}, on no chain and not in the tables")
     for error in errors:
         print(f"SCAN TABLE ERROR: {error}")
     if errors:

@@ -18,6 +18,8 @@ SCAN_INPUT = "SI"
 DATA_INPUTS = {"D"}
 CLOCK_GATE = re.compile(r"^ICG")
 
+SPARE_PREFIX = "spare_"
+
 # repair steps by the name prefix they give their buffers
 KINDS = [
     ("hold", "hold"),
@@ -151,9 +153,17 @@ def main():
     if not stages:
         sys.exit("no stage netlists")
 
+    # Spare cells are never repair cells, even where the inventory lists one.
+    # They are counted apart in the last stage netlist.
+    last_stage, last_members = stages[-1]
+    spares = sum(1 for name in last_members if name.startswith(SPARE_PREFIX))
+    spares_listed = 0
     others = collections.Counter()
     buffers = []
     for cell in cells:
+        if cell["name"].lstrip("\\").startswith(SPARE_PREFIX):
+            spares_listed += 1
+            continue
         if cell["net"] == "CLOCK":
             others["clock tree cells"] += 1
             continue
@@ -171,6 +181,7 @@ def main():
     print(f"Repair buffers and inverters: {len(buffers)}")
     for name, count in sorted(others.items()):
         print(f"Not counted, {name}: {count}")
+    print(f"Not counted, spare cells: {spares} in the {last_stage} netlist, {spares_listed} of them in the inventory")
     print()
 
     # by repair step and stage

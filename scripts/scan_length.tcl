@@ -160,17 +160,27 @@ foreach bit $bits {
 }
 puts [format "%-12s %6d %10s" total [llength $chained] [microns $total]]
 
-# every scan flop on exactly one chain
+# every scan flop on exactly one chain, but for the spares, which stand on none
 set chained [lsort $chained]
 if {[llength $chained] != [llength [lsort -unique $chained]]} {
     error "a scan flop lies on two chains"
 }
 set loose 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm $kit(scan_input)] ne "NULL"} {
+    if {[$inst findITerm $kit(scan_input)] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        if {$inst in $chained} {
+            error "spare flop [$inst getName] lies on a chain"
+        }
+    } else {
         incr loose
     }
 }
+puts "spare flops $spares, on no chain"
 set loose [expr {$loose - [llength $chained]}]
 if {$loose != 0} {
     error "$loose scan flops lie on no chain"

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 MAX_CHAIN_LENGTH = 1000
+SPARE_PREFIX = "spare_"
 
 TOKEN = re.compile(
     r"\\\S+"
@@ -394,6 +395,14 @@ def describe(kind, element):
     return f"{kind} {element}"
 
 
+def is_spare(path):
+    return plain_name(path.rsplit("/", 1)[-1]).startswith(SPARE_PREFIX)
+
+
+def spare_flops(design):
+    return [leaf for leaf in design.leaves if leaf[1].kind == "scan_flop" and is_spare(leaf[0])]
+
+
 def trace_chains(design, chain_count, max_length):
     errors = []
     scan_in = design.port_bits.get("scan_in", [])
@@ -402,7 +411,9 @@ def trace_chains(design, chain_count, max_length):
         errors.append(f"expected {chain_count} chains, the netlist has {len(scan_in)} scan inputs "
                       f"and {len(scan_out)} scan outputs")
 
-    flops = [leaf for leaf in design.leaves if leaf[1].kind == "scan_flop"]
+    # Spare flops stand on no chain with every input tied, so they are left
+    # out here. One stitched into a chain still shows, as a cut at the spare.
+    flops = [leaf for leaf in design.leaves if leaf[1].kind == "scan_flop" and not is_spare(leaf[0])]
     plain = [leaf for leaf in design.leaves if leaf[1].kind in ("flop", "latch")]
     if plain:
         errors.append(f"{len(plain)} storage cells are not scan flops, such as "
@@ -581,6 +592,7 @@ def main():
         print(f"chain {chain['index']}: {len(chain['flops'])} flops, "
               f"{'inverting' if chain['inverting'] else 'non-inverting'}, "
               f"{plain_name(chain['first'])} to {plain_name(chain['last'])}")
+    print(f"spare flops: {len(spare_flops(design))}, on no chain")
     for error in errors:
         print(f"SCAN CHAIN ERROR: {error}")
     if errors:

@@ -41,6 +41,17 @@ set scan_enable_fanout 64
 # placement
 set place_density 0.60
 
+# Spare groups of 14 cells on a 4 by 3 grid over the core rows, 168 cells or 1.1% of the placed
+# cells. Group centres stand 16.6 um apart across and 18.7 um up, so no flop lies more than about
+# 13 um from one. Places are in um from the die's corner.
+set spare_places {}
+foreach y {10.44 29.16 47.88} {
+    foreach x {9.36 25.93 42.49 59.06} {
+        lappend spare_places [list $x $y]
+    }
+}
+set spare_reach 20.0
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

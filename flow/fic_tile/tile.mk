@@ -49,8 +49,8 @@ endef
 $(eval $(call tile_stage,2_floorplan,synth.v,flow/lib/floorplan.tcl $(TILE_FLOW)/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/report.tcl))
 $(eval $(call tile_stage,3_1_place1,2_floorplan.odb,flow/lib/place1.tcl))
 $(eval $(call tile_stage,3_2_stitch,3_1_place1.odb,flow/lib/scan_stitch.tcl))
-$(eval $(call tile_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/report.tcl))
-$(eval $(call tile_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TILE_FLOW)/clock.tcl flow/lib/report.tcl))
+$(eval $(call tile_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/spares.tcl flow/lib/report.tcl))
+$(eval $(call tile_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TILE_FLOW)/clock.tcl flow/lib/spares.tcl flow/lib/report.tcl))
 $(eval $(call tile_stage,5_2_route,4_cts.odb,flow/lib/route.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl tools/hooks/route_repair.tcl))
 $(eval $(call tile_stage,5_3_eco,5_2_route.odb,$(TILE_FLOW)/eco.tcl flow/lib/eco.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl))
 
@@ -158,6 +158,20 @@ $(TILE_VIEWS)/fic_tile_%.lib: $(TILE_BUILD)/final.odb $(TILE_VIEWS)/sdc/func.sdc
 	$(TILE_SESSION) FLOW_SDC=$(TILE_VIEWS)/sdc/func.sdc VIEW_CORNER=$* \
 		$(call layout,flow/lib/views.tcl) > $(TILE_LOGS)/views_$*.log 2>&1 \
 		|| { tail -20 $(TILE_LOGS)/views_$*.log; exit 1; }
+
+# spare cells of the routed tile; the report reads the database and never rebuilds it
+SPARE_TILE_DB      ?= $(TILE_BUILD)/final.odb
+SPARE_TILE_REPORTS ?= $(TILE_BUILD)/reports
+.PHONY: spare-report-tile
+spare-report-tile:
+	@test -f $(SPARE_TILE_DB) || { echo "no tile database at $(SPARE_TILE_DB)"; exit 1; }
+	@mkdir -p $(SPARE_TILE_REPORTS)
+	$(TILE_SESSION) FLOW_REPORTS=$(SPARE_TILE_REPORTS) SPARE_DB=$(SPARE_TILE_DB) $(if $(SPARE_REACH),SPARE_REACH=$(SPARE_REACH)) \
+		$(call layout,scripts/spare_report.tcl) \
+		> $(SPARE_TILE_REPORTS)/spare_report.log 2>&1 || { grep "^FAIL" $(SPARE_TILE_REPORTS)/spare_report.log; \
+		tail -3 $(SPARE_TILE_REPORTS)/spare_report.log; exit 1; }
+	@sed -n '/^figure/,/^$$/p' $(SPARE_TILE_REPORTS)/spares.rpt
+	@tail -1 $(SPARE_TILE_REPORTS)/spares.rpt
 
 # whole sign-off, one at a time on the machine
 # TILE_SIGNOFF_FLAGS=--record keeps its figures

@@ -69,6 +69,18 @@ set scan_reorder_bin 0
 # placement
 set place_density 0.60
 
+# Spare groups of 14 cells, ten of them (140 cells, about 1.1% of the placed cells) where the
+# top's flops are: five along the north strip, three on the spine about its flops, and two by the
+# south pins, one at the foot of the middle channel and one on the bottom rows for the reset
+# synchronizers, which placement puts anywhere from x 150 to 235 um. Places are in um from the
+# die's corner.
+set spare_places {
+    {40.0 150.5} {100.0 150.5} {158.4 150.5} {218.0 150.5} {278.0 150.5}
+    {115.0 72.9} {158.4 72.9} {200.0 72.9}
+    {158.4 3.0} {218.0 1.1}
+}
+set spare_reach 40.0
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -48,8 +48,8 @@ endef
 $(eval $(call top_stage,2_floorplan,synth.v,flow/lib/floorplan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/bumps.tcl flow/lib/scan_swap.tcl))
 $(eval $(call top_stage,3_1_place1,2_floorplan.odb,flow/lib/place1.tcl))
 $(eval $(call top_stage,3_2_stitch,3_1_place1.odb,flow/lib/scan_stitch.tcl))
-$(eval $(call top_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/report.tcl))
-$(eval $(call top_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TOP_FLOW)/clock.tcl flow/lib/scan_reorder.tcl flow/lib/report.tcl))
+$(eval $(call top_stage,3_3_place,3_2_stitch.odb,flow/lib/place.tcl flow/lib/spares.tcl flow/lib/report.tcl))
+$(eval $(call top_stage,4_cts,3_3_place.odb,flow/lib/cts.tcl $(TOP_FLOW)/clock.tcl flow/lib/spares.tcl flow/lib/scan_reorder.tcl flow/lib/report.tcl))
 
 # The bump table and the sign-off feed points come with the floorplan
 top-bumps: $(TOP_BUILD)/2_floorplan.odb
@@ -108,6 +108,20 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb flow/lib/g
 TOP_SIGNOFF_FLAGS ?=
 top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds top-bumps-check
 	signoff run -j $(THREADS) signoff/fic_top.toml $(TOP_SIGNOFF_FLAGS) --out build/signoff/fic_top
+
+# spare cells of the routed top
+SPARE_TOP_DB      ?= $(TOP_BUILD)/final.odb
+SPARE_TOP_REPORTS ?= $(TOP_BUILD)/reports
+.PHONY: spare-report-top
+spare-report-top:
+	@test -f $(SPARE_TOP_DB) || { echo "no top database at $(SPARE_TOP_DB)"; exit 1; }
+	@mkdir -p $(SPARE_TOP_REPORTS)
+	$(TOP_SESSION) FLOW_REPORTS=$(SPARE_TOP_REPORTS) SPARE_DB=$(SPARE_TOP_DB) $(if $(SPARE_REACH),SPARE_REACH=$(SPARE_REACH)) \
+		$(call layout,scripts/spare_report.tcl) \
+		> $(SPARE_TOP_REPORTS)/spare_report.log 2>&1 || { grep "^FAIL" $(SPARE_TOP_REPORTS)/spare_report.log; \
+		tail -3 $(SPARE_TOP_REPORTS)/spare_report.log; exit 1; }
+	@sed -n '/^figure/,/^$$/p' $(SPARE_TOP_REPORTS)/spares.rpt
+	@tail -1 $(SPARE_TOP_REPORTS)/spares.rpt
 
 # hand-off views of the routed top, one corner a session, timed as the
 # tile's are, without a driving cell on the clock ports and without derates

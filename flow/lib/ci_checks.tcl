@@ -6,15 +6,32 @@ set block [ord::get_db_block]
 set faults {}
 
 # every endpoint timed
+# Spare flops have their clock tied low, so their pins are listed as
+# unclocked. They are counted apart, and each warning stands for the pins
+# that remain. A warning whose list cannot be read in full stands as it is.
 set file $flow(reports)/ci_unconstrained.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $file
 set channel [open $file]
 set text [read $channel]
 close $channel
+set warnings {}
 foreach line [split $text \n] {
     if {[regexp {^Warning: There (is|are) (\d+)} $line -> verb count]} {
-        lappend faults "constraints: [string range $line 9 end]"
+        lappend warnings [list [string trimright [string range $line 9 end] .] $count {}]
+    } elseif {[llength $warnings] > 0 && [regexp {^\s+(\S+)} $line -> pin]} {
+        lset warnings end 2 [linsert [lindex $warnings end 2] end $pin]
     }
+}
+set spare_pins 0
+foreach warning $warnings {
+    lassign $warning message count pins
+    set spares [llength [lsearch -all -regexp $pins {^spare_[^/]*/}]]
+    if {$spares == 0 || [llength $pins] != $count} {
+        lappend faults "constraints: $message."
+    } elseif {$count > $spares} {
+        lappend faults "constraints: $message, [expr {$count - $spares}] of them not on spare cells."
+    }
+    incr spare_pins $spares
 }
 
 # every supply pin on its net, and every grid joined
@@ -51,7 +68,7 @@ foreach macro $macros {
     }
 }
 
-puts "macros [llength $macros], open supply pins $open_supplies"
+puts "macros [llength $macros], open supply pins $open_supplies, spare cell pins counted apart $spare_pins"
 puts "setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 if {[llength $faults] > 0} {
     error "ci checks failed:\n[join $faults \n]"

@@ -1,9 +1,11 @@
 # Clock tree, then setup repair at SS and hold repair at SS and FF
 source [file join [file dirname [info script]] session.tcl]
 source $flow(lib)/report.tcl
+source $flow(lib)/spares.tcl
 load_stage 3_3_place {ss ff}
 
 source $flow(level)/clock.tcl
+hold_spare_flops
 
 # Port budgets count from the tree's mean arrival once it is built, so the
 # constraints are read again.

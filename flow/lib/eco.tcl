@@ -49,7 +49,8 @@ proc eco_snapshot {} {
 }
 
 # Cells inserted, resized, moved and removed since a snapshot, and the nets to route again: those
-# whose pins changed and those on every cell that is new, resized or moved
+# whose pins changed and those on every cell that is new, resized or moved. Spare cells are never
+# counted as changes, and a repair that moved, resized or removed one is an error.
 proc eco_changes {before} {
     set now [eco_snapshot]
     set old_cells [dict get $before cells]
@@ -66,6 +67,9 @@ proc eco_changes {before} {
         } else {
             continue
         }
+        if {[string match spare_* $name]} {
+            error "ECO: spare cell $name $kind by the repair"
+        }
         dict lappend changes $kind $name
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
@@ -76,6 +80,9 @@ proc eco_changes {before} {
     }
     dict for {name cell} $old_cells {
         if {![dict exists [dict get $now cells] $name]} {
+            if {[string match spare_* $name]} {
+                error "ECO: spare cell $name removed by the repair"
+            }
             dict lappend changes removed $name
         }
     }

@@ -1,9 +1,13 @@
 # Timing-driven placement with the stitched chains, repair and legalization
 source [file join [file dirname [info script]] session.tcl]
 source $flow(lib)/report.tcl
+source $flow(lib)/spares.tcl
 load_stage 3_2_stitch ss
 
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# spare groups, legalized with the rest
+insert_spares $spare_places
 
 estimate_parasitics -placement
 repair_design

@@ -9,7 +9,7 @@
 proc prune_candidates {prefixes} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getSourceType] ne "TIMING" || [$inst isDoNotTouch]} {
+        if {[$inst getSourceType] ne "TIMING" || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
             continue
         }
         set name [$inst getName]

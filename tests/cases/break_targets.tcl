@@ -47,12 +47,16 @@ proc channel_centre {west east} {
     return [expr {($low + $high) / 2}]
 }
 
-# Two of every five LVT logic cells become their SLVT twins.
+# Two of every five LVT logic cells become their SLVT twins. Spare cells
+# are dont_touch, which bars a new master, and are left as they are.
 proc raise_slvt {} {
     global block db
     set count 0
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin] || [incr count] % 5 > 1} {
             continue
         }
@@ -149,7 +153,7 @@ if {$level eq "tile"} {
     # a fifth of the logic cells removed, so the utilization falls
     set count 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE" && [incr count] % 5 == 0} {
+        if {[[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]] && [incr count] % 5 == 0} {
             odb::dbInst_destroy $inst
         }
     }
