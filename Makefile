@@ -9,6 +9,7 @@ include scripts/checks.mk
 include flow/signoff.mk
 include scripts/signoff_checks.mk
 include flow/handoff.mk
+include flow/eco_metal.mk
 include scripts/analyses.mk
 
 .PHONY: ci
@@ -27,7 +28,8 @@ ci:
 OWN_CHECKS = check-scan-tile check-scan-tile-bad check-reset-x-tile check-reset-x-tile-bad \
 	check-scan-top check-scan-top-bad check-reset-x-top check-reset-x-top-bad \
 	flat-timing flat-timing-bad check-isolation check-isolation-bad check-power-off check-power-off-bad \
-	check-targets-tile check-targets-top check-targets-bad eco-tile-bad
+	check-targets-tile check-targets-top check-targets-bad eco-tile-bad \
+	spare-report-tile spare-report-top spare-report-bad eco-metal-bad
 
 own-checks:
 	@scripts/ci.sh $(OWN_CHECKS)
