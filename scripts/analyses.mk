@@ -15,8 +15,9 @@ ANALYSES_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
 ANALYSES_KEEP = -o $(TILE_BUILD)/final.odb -o $(TOP_BUILD)/final.odb
 
 .PHONY: analyses analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench analysis-repair analyses-bad
+.PHONY: analysis-prune-slew analysis-prune-slew-bad
 
-ANALYSES = analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench analysis-repair
+ANALYSES = analysis-ir-drop analysis-power analysis-isolation analysis-scan analysis-bench analysis-repair analysis-prune-slew
 
 analyses:
 	@scripts/ci.sh $(ANALYSES) analyses-bad
@@ -123,6 +124,55 @@ analysis-repair:
 	@python3 scripts/repair_classes.py --buffers $(REPAIR_ANALYSIS)/buffers_ff.tsv --hold-paths $(REPAIR_ANALYSIS)/paths_ff.json \
 		--setup-paths $(REPAIR_ANALYSIS)/paths_ss.json $(addprefix --stage ,$(REPAIR_STAGES)) --tiles $(REPAIR_TILES) \
 		--table $(REPAIR_ANALYSIS)/buffers.tsv > $(REPAIR_ANALYSIS)/classes.rpt; status=$$?; cat $(REPAIR_ANALYSIS)/classes.rpt; exit $$status
+
+# Slew at the loads of the nets that the buffer pruning merged, at SS: the
+# global route estimate on the stage's database against the final extraction.
+# The stage runs again from its input to name every pruned buffer, and the
+# analysis holds the replay to the build's own netlist.
+PRUNE_ANALYSIS = $(ANALYSES_BUILD)/prune_slew
+PRUNE_INPUTS   = $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.v $(TOP_LOGS)/5_1_grt.log \
+                 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_ss.spef
+PRUNE_SESSION  = FLOW_LEVEL_DIR=flow/fic_top FLOW_SDC=constraints/fic_top/func.sdc FLOW_THREADS=$(THREADS) \
+                 FLOW_TILE_VIEWS=$(TILE_BUILD)/views FLOW_HOOKS=tools/hooks FLOW_REPORTS=$(PRUNE_ANALYSIS)/reports
+# the cells' max_transition at SS
+PRUNE_SLEW_LIMIT = 320
+
+# $(1) work folder, $(2) database, $(3) SPEF, none for the estimate, $(4) table, $(5) loads to follow
+prune_slew = $(PRUNE_SESSION) FLOW_RESULTS=$(TOP_BUILD) PRUNE_STEP=slew PRUNE_CORNER=ss PRUNE_DATABASE=$(2) \
+	PRUNE_SPEF=$(3) PRUNE_NETS=$(1)/pruned.tsv PRUNE_PINS=$(5) PRUNE_TABLE=$(4) $(call layout,scripts/analysis_prune_slew.tcl)
+
+# $(1) work folder
+prune_figures = python3 scripts/analysis_prune_slew.py --pruned $(1)/pruned.tsv --replay-log $(PRUNE_ANALYSIS)/replay.log \
+	--replay-netlist $(PRUNE_ANALYSIS)/replay/5_1_grt.v --stage-netlist $(TOP_BUILD)/5_1_grt.v \
+	--stage-log $(TOP_LOGS)/5_1_grt.log --stage $(1)/stage.tsv --estimate $(1)/estimate.tsv --extracted $(1)/extracted.tsv \
+	--setup flow/fic_top/setup.tcl --limit $(PRUNE_SLEW_LIMIT) --out $(1)
+
+analysis-prune-slew:
+	@rm -rf $(PRUNE_ANALYSIS) && mkdir -p $(PRUNE_ANALYSIS)/replay
+	$(call analyses_need,$(PRUNE_INPUTS))
+	@ln -s $(abspath $(TOP_BUILD)/4_cts.odb) $(PRUNE_ANALYSIS)/replay/4_cts.odb
+	@$(PRUNE_SESSION) FLOW_RESULTS=$(PRUNE_ANALYSIS)/replay PRUNE_STEP=replay PRUNE_TABLE=$(PRUNE_ANALYSIS)/pruned.tsv \
+		PRUNE_STAGE_TABLE=$(PRUNE_ANALYSIS)/stage.tsv $(call layout,scripts/analysis_prune_slew.tcl) > $(PRUNE_ANALYSIS)/replay.log 2>&1 \
+		|| { tail -20 $(PRUNE_ANALYSIS)/replay.log; exit 1; }
+	@$(call prune_slew,$(PRUNE_ANALYSIS),$(TOP_BUILD)/5_1_grt.odb,,$(PRUNE_ANALYSIS)/estimate.tsv,) \
+		> $(PRUNE_ANALYSIS)/estimate.log 2>&1 || { tail -20 $(PRUNE_ANALYSIS)/estimate.log; exit 1; }
+	@$(call prune_slew,$(PRUNE_ANALYSIS),$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final_ss.spef,$(PRUNE_ANALYSIS)/extracted.tsv,$(PRUNE_ANALYSIS)/estimate.tsv) \
+		> $(PRUNE_ANALYSIS)/extracted.log 2>&1 || { tail -20 $(PRUNE_ANALYSIS)/extracted.log; exit 1; }
+	@$(call prune_figures,$(PRUNE_ANALYSIS))
+
+# A database that is not there, and a replay that pruned nothing, must both
+# stop the analysis. Both reuse the good run's replay.
+PRUNE_BAD = $(PRUNE_ANALYSIS)_bad
+
+analysis-prune-slew-bad:
+	@test -f $(PRUNE_ANALYSIS)/pruned.tsv || { echo "run analysis-prune-slew first"; exit 1; }
+	@rm -rf $(PRUNE_BAD) && mkdir -p $(PRUNE_BAD)/missing $(PRUNE_BAD)/empty
+	@cp $(PRUNE_ANALYSIS)/pruned.tsv $(PRUNE_BAD)/missing/
+	$(call analyses_refuse,$(call prune_slew,$(PRUNE_BAD)/missing,$(PRUNE_BAD)/missing/5_1_grt.odb,,$(PRUNE_BAD)/missing/estimate.tsv,),\
+		$(PRUNE_BAD)/missing.log,no database $(PRUNE_BAD)/missing/5_1_grt.odb)
+	@head -1 $(PRUNE_ANALYSIS)/pruned.tsv > $(PRUNE_BAD)/empty/pruned.tsv
+	@cp $(PRUNE_ANALYSIS)/stage.tsv $(PRUNE_ANALYSIS)/estimate.tsv $(PRUNE_ANALYSIS)/extracted.tsv $(PRUNE_BAD)/empty/
+	$(call analyses_refuse,$(call prune_figures,$(PRUNE_BAD)/empty),$(PRUNE_BAD)/empty.log,no pruned nets)
 
 # Seen to fail
 # Each bad input is made from a good one, and the script must refuse it with
