@@ -96,10 +96,18 @@ foreach rule [$block getNonDefaultRules] {
     }
 }
 
-# scan chains by leaf of the tree, latest first
+# scan chains by clock branch and place
+# A group holds leaves whose clocks take at most 5 ps of hold slack from a hop
+# between them. A hop between groups costs 3 um of wire, and 1 um more for each
+# ps, where the estimate finds it short of the hold margin with 3 ps to spare.
+# The spare covers the slack that hops lose between the tree and global route.
 source $flow(lib)/scan_reorder.tcl
 estimate_parasitics -placement
-set reorder [reorder_scan_chains $scan_chain_ports $scan_reorder_bin $flow(reports)/scan_chains.rpt]
+set scan_reorder_group_skew 5.0
+set scan_reorder_hop_cost 3.0
+set scan_reorder_slack_cost 1.0
+set scan_reorder_hold_guard 3.0
+set reorder [reorder_scan_chains $scan_chain_ports $flow(reports)/scan_chains.rpt]
 set stream [open $flow(reports)/scan_reorder.rpt w]
 puts $stream [join $reorder \n]
 close $stream

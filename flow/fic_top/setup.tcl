@@ -63,8 +63,6 @@ set scan_chain_ports {
 set scan_chain_order tour
 set scan_report_line {scan_in[%1$d]: %2$d flops on %3$s, %4$s to %5$s}
 set scan_enable_fanout 64
-# Behind the tree the chains visit their flops by leaf, in bins of clock arrival
-set scan_reorder_bin 0
 
 # placement
 set place_density 0.60
