@@ -2,6 +2,15 @@
 export FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := ci
 
+# Whole sign-off runs take their own thread count, which changes their run
+# time and not their results. The layout keeps THREADS.
+SIGNOFF_THREADS ?= 8
+
+# One whole sign-off runs on a machine at a time: SIGNOFF_LOCK names a lock
+# file that every such run takes, where several may start.
+SIGNOFF_LOCK ?=
+signoff_locked = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff
+
 include tools/tools.mk
 include flow/fic_tile/tile.mk
 -include flow/fic_top/top.mk

@@ -6,11 +6,6 @@
 eco_metal = $(1) FLOW_RESULTS=$(4) FLOW_REPORTS=$(4)/reports ECO_START=$(2) ECO_CHANGE=$(3) \
 	$(call layout,flow/lib/eco_metal.tcl)
 
-# One whole sign-off runs on a machine at a time: SIGNOFF_LOCK names a lock
-# file that every such run takes, where several may start.
-SIGNOFF_LOCK ?=
-signoff_locked = $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff
-
 .PHONY: eco-metal-tile eco-metal-tile-rtl eco-metal-tile-synth eco-metal-tile-stage eco-metal-tile-signoff eco-metal-bad
 
 # tile rehearsal
@@ -51,7 +46,7 @@ $(ECO_TILE_BUILD)/reports/eco_metal.rpt: $(ECO_TILE_BASE)/final.odb $(ECO_TILE_C
 
 # The variant sign-off leaves out the function group, whose locked bench tests the released RTL.
 eco-metal-tile-signoff: $(ECO_TILE_BUILD)/final.gds $(ECO_TILE_BUILD)/final.def $(ECO_TILE_BUILD)/synth.v
-	$(signoff_locked) run -j $(THREADS) signoff/fic_tile_eco.toml --only logic,timing,layout,decks \
+	$(signoff_locked) run -j $(SIGNOFF_THREADS) signoff/fic_tile_eco.toml --only logic,timing,layout,decks \
 		--out build/signoff-eco/fic_tile
 
 # Every bad change file must be refused for the reason that its '# refused:' line gives, and

@@ -177,6 +177,6 @@ spare-report-tile:
 # TILE_SIGNOFF_FLAGS=--record keeps its figures
 TILE_SIGNOFF_FLAGS ?=
 tile-signoff: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def
-	signoff run -j $(THREADS) signoff/fic_tile.toml $(TILE_SIGNOFF_FLAGS) --out build/signoff/fic_tile
+	$(signoff_locked) run -j $(SIGNOFF_THREADS) signoff/fic_tile.toml $(TILE_SIGNOFF_FLAGS) --out build/signoff/fic_tile
 
 FORCE:

@@ -107,7 +107,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb flow/lib/g
 # the whole sign-off of the top, after the tile's; TOP_SIGNOFF_FLAGS=--record keeps its figures
 TOP_SIGNOFF_FLAGS ?=
 top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds top-bumps-check
-	signoff run -j $(THREADS) signoff/fic_top.toml $(TOP_SIGNOFF_FLAGS) --out build/signoff/fic_top
+	$(signoff_locked) run -j $(SIGNOFF_THREADS) signoff/fic_top.toml $(TOP_SIGNOFF_FLAGS) --out build/signoff/fic_top
 
 # spare cells of the routed top
 SPARE_TOP_DB      ?= $(TOP_BUILD)/final.odb
