@@ -314,3 +314,50 @@ in the top's flow alone.
        tree and global route, and the release runs towards 1.1. Release
        1.1 has 2,458 repair buffers in 11,735 placed cells; the target of
        1,500 repair buffers is missed and listed in the pending list.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read once more after its sign-off. Three findings came from
+that reading, and each was settled by a run or a figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - test
+   * - R1.1-1
+     - The top's chains visited their leaves in order of clock arrival
+       alone, so a chain crossed the die between leaves. Their wire
+       between flops rose from 5,997 to 18,309 um, and chain 35's first
+       flop stood 326 um from its pin.
+     - medium
+     - Behind the tree the leaves are grouped along the clock tree, the
+       groups are ordered by place with a cost for hops that the fitted
+       hold estimate finds short, and each group is toured by place.
+     - Top scan order by clock branch and place: three orders at global
+       route and the chosen one routed. Wire between flops 10,083 um at
+       global route (target 9,000 um missed), scan-hop hold buffers 170
+       (target 300), own power 8.27 mW on the routed trial (target
+       8.10 mW missed). Both misses are in the pending list.
+   * - R1.1-2
+     - The 200 ps slew limit of the buffer pruning rested on no study.
+     - low
+     - None needed: the limit stays.
+     - Slew limit of the buffer pruning: on release 1.1 the loads of the
+       2,065 pruned nets moved by at most +59.7 ps from the global route
+       estimate to the extracted wires at SS, and the worst load reads
+       240.0 ps against the 320 ps limit.
+   * - R1.1-3
+     - The base had no spare cells, so no fix after tape-out could stay
+       in the metal layers.
+     - high
+     - Groups of 14 spare cells in both levels (168 in the tile, 140 at
+       the top), and a metal-only ECO stage that refuses any change to a
+       base cell.
+     - Spare cells at both levels, and the metal-only rehearsals on the
+       tile and at the top with their variant sign-off runs.

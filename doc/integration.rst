@@ -415,6 +415,88 @@ constraints and under the plain SDC. In the record "Hand-off SDC check" all
 six pairs gave the same worst setup slack at SS and worst hold slack at FF,
 with a largest difference of 0.0000 ps.
 
+Metal-only changes
+------------------
+
+Both levels carry groups of spare cells, so that a late change of the logic
+can be made in the metal and via layers alone, on the base layers that have
+already been released. A spare is named ``spare_gNN_KIND`` (``spare_g03_nor2_1``
+is the second NOR2 of group 3). Its inputs are tied to its own group's
+``spare_gNN_lo`` or ``spare_gNN_hi`` net, and its output is open. A group
+holds an SDFHx1 flop and gates of every kind of the level's mix. Spares are
+on no scan chain and no clock tree.
+
+A change is made in two parts. The RTL change is kept as a patch, which
+make applies to a copy of rtl/ and synthesizes again, so the released RTL
+never changes. The layout change is a change file, a text list of
+directives by instance and pin, headed by a ``# rtl:`` line that names the
+RTL change it implements:
+
+================================ ==============================================
+directive                        effect
+================================ ==============================================
+``net NAME``                     a new net
+``disconnect INST/PIN``          takes the pin off its net
+``connect INST/PIN NET``         puts a free pin on a net
+``rename INST NEW_NAME``         gives a spare a new name
+================================ ==============================================
+
+A used spare flop takes the name that synthesis gives the register in the
+patched RTL (for example ``configured$_DFFE_PP_``), so that the
+register-by-register checks pair it. Instance names are not in the masks.
+
+For example, these lines put spare flop g00 on the nearest clock leaf and
+give it its next state from the group's AOI21::
+
+    net configured_next
+    disconnect spare_g00_dff/CLK
+    connect spare_g00_dff/CLK clknet_leaf_11_fab_clk
+    disconnect spare_g00_dff/D
+    connect spare_g00_dff/D configured_next
+    connect spare_g00_aoi21/Y configured_next
+
+A spare flop's clock pin goes to the leaf net of its clock whose buffer
+stands nearest, and the code bits, resets and selects are taken from the
+nearest net that carries them (the buffered internal reset has copies all
+over the tile). Many register outputs are QN pins, so signals often arrive
+inverted, and the gates are chosen for that.
+
+The ECO stage (flow/lib/eco_metal.tcl) serves both levels. It reads the
+level's final routed database, applies the change file, and routes the
+touched nets again: their wires are taken up inside an incremental global
+route, and the detailed router then routes them. The router may move the
+wires of a few neighbours too. The stage counts every net whose wiring
+changed, and writes the database, DEF, netlist and parasitics. The level's
+own recipes then write the GDS and the views. No fill is placed again.
+
+The stage refuses a change, exits with an error and writes nothing, when
+
+- a directive is not one of the four above (``resize``, ``add``, ``move``
+  and ``swap`` are refused),
+- an instance, pin or net does not exist, or a pin is a supply pin,
+- a base cell is renamed,
+- a net is left with two drivers, or with loads and no driver, or an input
+  of a touched cell is left on no net,
+- any instance's master, place, orientation or placement status differs
+  from the start, after the change or after the route.
+
+Router markers or antenna violations after the route also stop it.
+``make eco-metal-bad`` shows each refusal on a bad change file.
+
+A change is judged by a variant of the level's sign-off configuration,
+such as signoff/fic_tile_eco.toml. It includes the same locked limits and
+has the same modes and ports. Its RTL is the patched copy and files.synth
+the new synthesis, so ``rtl`` and ``equiv`` compare the changed layout
+with the RTL that it implements. ``frozen`` compares the final DEF with the
+released one and must find the base layers, pins and outline unchanged.
+The function group is left out, because the locked bench tests the
+released RTL. A change therefore needs a bench of its own before it is
+released.
+
+The rehearsals of both levels and their variant runs are in the records
+"Metal-only ECO rehearsal on the tile" and "Metal-only ECO rehearsal at the
+top".
+
 Known limits
 ------------
 

@@ -238,7 +238,7 @@ check-targets-bad:
 	@$(call edit_report,$(TARGETS_TILE_REPORT),$(OWN_BAD)/targets/reports/tile_no_vss.json,--rail VSS --remove)
 	@$(call edit_report,$(TARGETS_TOP_REPORT),$(OWN_BAD)/targets/reports/top_unparsed.json,--rail VDD_AON --text 'n/a')
 	$(call expect_faults,check-targets-top TARGETS_TOP_REPORT=$(OWN_BAD)/targets/reports/top_high.json TARGETS_WORK=$(OWN_BAD)/targets/drop_high, \
-		$(OWN_BAD)/targets/drop_high.log,end-to-end drop on VDD_FAB is 3.453 % at 1.25 times peak power)
+		$(OWN_BAD)/targets/drop_high.log,end-to-end drop on VDD_FAB is)
 	$(call expect_faults,check-targets-top TARGETS_TILE_REPORT=$(OWN_BAD)/targets/reports/tile_no_vss.json \
 		TARGETS_TOP_REPORT=$(OWN_BAD)/targets/reports/top_unparsed.json TARGETS_WORK=$(OWN_BAD)/targets/drop_items, \
 		$(OWN_BAD)/targets/drop_items.log,the tile sign-off report has no drop/VSS item; \

@@ -1,0 +1,138 @@
+Spare cells at both levels
+==========================
+
+Release 1.1 had no spare cells, so any fix after tape-out would have needed
+new base layers. Both levels now carry groups of 14 spares (the mix and its
+reasons are in the plan, section "Spare cells"). The groups are inserted
+after the timing-driven global placement of the 3_3_place stage, at fixed
+places given in each level's settings, and legalized with the rest of the
+cells. Every input is tied to the group's tie-high or tie-low cell, and the
+outputs are open.
+
+Placement of the groups
+-----------------------
+
+The tile has a grid of four by three groups over its rows, with centres
+16.6 um apart across and 18.7 um up. At the top the groups go where the
+flops are: five along the north strip above the tiles, three on the spine,
+and two at the south edge. A first run with nine groups left two bus reset
+synchronizers on the bottom rows (x = 199 and 235 um) 77.6 um from the
+nearest group, since placement puts them anywhere between x = 150 and
+235 um. A second group on the bottom rows fixed that.
+
+``make spare-report-tile`` and ``make spare-report-top`` read the final
+database, count the spares, find each group's place and check that every
+group is complete and every input is tied. They also measure the farthest
+distance from any flop of the level to the nearest complete group::
+
+    fic_tile  groups 12  spare_cells 168  farthest_flop_to_group_um 11.88  limit_um 20.0
+    fic_top   groups 10  spare_cells 140  farthest_flop_to_group_um 30.03  limit_um 40.0
+
+``make spare-report-bad`` makes a copy of the routed tile with group g05
+removed, g02 short of its XOR2 and an open input on g07's NAND2, and holds
+the good tile to a 5 um reach. The report refuses all four.
+
+Counts
+------
+
+The figures are from the final databases of the build of commit c089fc9,
+which the release run rebuilt (see "Release sign-off").
+
+=================================== =============== ===============
+figure                              fic_tile        fic_top
+=================================== =============== ===============
+groups                              12              10
+spare cells                         168             140
+spare cell area                     15.05 um2       12.54 um2
+placed cells with spares            15,312          12,262
+placed cells without spares         15,144          12,122
+share of placed cells               1.11%           1.15%
+share of placed cell area           0.71%           0.51%
+farthest flop from a group          11.88 um        30.03 um
+=================================== =============== ===============
+
+The tile's utilization target check gives 0.524 with spares and 0.520
+without them, against the target of 0.52 with a tolerance of 0.03.
+
+How the flow treats them
+------------------------
+
+Gates, ties and the two tie nets of each group are dont_touch from the
+start. Without the nets held, repair buffered the tie fanout. The flops get
+dont_touch at the end of the clock tree stage, because a dont_touch flop
+stops the tree builder. Their clock pins are tied low, so the tree never
+reaches them. The buffer pruning skips every ``spare_*`` cell, and the ECO
+stage stops with an error if a repair moves, resizes or removes one. The
+own checks count spares apart: the scan check and the scan length script
+do not take a spare flop for a chain fault, the CI check does not count its
+tied clock pin as an unconstrained endpoint, and the repair classes never
+count a spare as a repair cell. In both final databases every spare is
+present with its master, its inputs tied and dont_touch set.
+
+The tile's spares are on VDD and VSS, which the top connects to VDD_FAB.
+The top's are on VDD_AON and VSS, and the isolation check passed on the
+final top netlist.
+
+The tile before and after
+-------------------------
+
+The tile changes by its spares and by the repair that the new placement
+needs. The synthesis netlist is the same (11,711 cells), and all 1,807
+flops keep their names. Cell types of the final tile, from the flow's
+cell report:
+
+=================================== ============ ============
+cell type                           release 1.1  with spares
+=================================== ============ ============
+sequential (spare flops included)   1,807        1,819
+multi-input combinational           8,245        8,345
+inverters                           1,660        1,681
+buffers                             4            16
+tie cells                           0            24
+timing repair buffers               2,917        2,887
+timing repair inverters             438          395
+clock buffers                       107          107
+clock gates                         38           38
+=================================== ============ ============
+
+The spares account for 12 flops, 96 gates, 12 buffers, 24 inverters and
+24 ties. The rest of the differences are repair: the same synthesized
+cells are placed a little differently around the groups, and 851 of them
+end in another size.
+
+=================================== ============ ============
+timing of the tile                  release 1.1  with spares
+=================================== ============ ============
+setup slack, func SS (sign-off)     +22.5 ps     +23.0 ps
+hold slack, FF (sign-off)           +8.9 ps      +8.7 ps
+setup slack, SS (flow, extracted)   +11.0 ps     +8.6 ps
+hold slack, FF (flow, extracted)    +9.1 ps      +9.0 ps
+=================================== ============ ============
+
+The sign-off figures of release 1.1 are from its release run, and those
+with spares from ``make tile-signoff`` on the build of commit c089fc9
+(SIGNOFF PASS, 28 passed).
+
+The top
+-------
+
+At the top the groups and the new scan order (record "Top scan order by
+clock branch and place") came in together. The timing repair buffers of
+the top rose from 2,458 to 2,781. Trials on the spare top showed how
+strongly that count follows small changes of placement, each with
+everything else held:
+
+=============================================== ==================
+top, flow cell report after the ECO stage       repair buffers
+=============================================== ==================
+release 1.1                                     2,458
+spares, leaf order, the tile's new views        2,970
+spares, leaf order, the tile views of 1.1       2,905
+spares, one spine group moved to x = 140 um     3,497
+spares and the order by clock branch and place  2,781
+=============================================== ==================
+
+Nearly all of the rise is hold repair at the tree, global route and ECO
+stages (227 hold cells inserted by the ECO after routing, against 131 in
+release 1.1). No placement of the groups that we tried brought the count
+back to 2,458, and the target stays listed in the pending list.
