@@ -186,3 +186,16 @@ What was not run or not checked
   are still to run.
 - The deck ran on 103 of the die's 512 windows, and LVS traced the tile only
   to its pins.
+
+On the base of commit c089fc9
+-----------------------------
+
+``make eco-metal-top`` on the top of commit c089fc9 (final DEF md5
+d4047a27d211, the release run's) resolved every pin and ``leaf:fab_clk``,
+and the stage applied the 59 directives with 10 spares, 20 nets touched and
+23 rerouted, no router marker and no antenna violation, in 22 s (1 min 42 s
+for the whole target). ``signoff run --only
+frozen,rtl,equiv,slack,clocks,electrical`` of the variant configuration then
+passed all six checks (frozen 74 s, equiv 114 s, rtl 218 s, electrical and
+slack 305 s, clocks 807 s). The other layout checks and the decks (drc and
+lvs) have not run on this base, and stand in the pending list.
