@@ -51,5 +51,5 @@ $(ECO_TOP_BUILD)/reports/eco_metal.rpt: $(ECO_TOP_BASE)/final.odb $(ECO_TOP_BUIL
 
 # The variant sign-off leaves out the function group, whose locked bench tests the released RTL.
 eco-metal-top-signoff: $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/synth.v
-	flock $(SIGNOFF_LOCK) signoff run -j $(THREADS) signoff/fic_top_eco.toml --only logic,timing,layout,decks \
+	$(signoff_locked) run -j $(SIGNOFF_THREADS) signoff/fic_top_eco.toml --only logic,timing,layout,decks \
 		--out build/signoff-eco/fic_top

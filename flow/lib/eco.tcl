@@ -225,6 +225,7 @@ proc eco_report {name source before after changes checks} {
     foreach kind {inserted resized moved removed} {
         lappend lines [format "%-26s %10d" cells_$kind [llength [dict get $changes $kind]]]
     }
+    lappend lines [format "%-26s %10d" rounds [dict get $changes rounds]]
     lappend lines [format "%-26s %10d" nets_rerouted [llength [dict get $changes nets]]]
     dict for {key value} $checks {
         lappend lines [format "%-26s %10d" $key $value]
@@ -240,12 +241,30 @@ proc eco_report {name source before after changes checks} {
     puts [join $lines \n]
 }
 
-# The stage: figures of the routed database, and where something is left to repair, the repairs
-# it needs, legalization, reroute and the router's checks, then the figures after. A level with
-# fill in its rows gives the fill cells, which are taken out for the repair and placed again
-# after it. after_route, if given, is called with the route options after the detailed route.
+# The stage: figures of the routed database, and where something is left to repair, rounds of
+# repair, legalization, reroute and extraction, at most eco_rounds of them, until nothing is left;
+# then the router's checks and the figures after. A round's repair times the changed cells on the
+# wires of the last extraction, which the reroute changes: the next round starts from the new
+# extraction. A level with fill in its rows gives the fill cells, which are taken out for the
+# repair and placed again after it. after_route, if given, is called with the route options after
+# each detailed route.
+set eco_rounds 3
+
+# Setup repair on a routed database times the nets of changed cells on their old extracted wires,
+# which read faster than the new route: on the bad tile, a round that reached -6.2 ps extracted at
+# -11.8 ps. Each setup repair therefore aims 10 ps (about 1 % of the tile's period) past zero; it
+# starts only where setup misses zero.
+set eco_setup_margin 10
+
+proc eco_left {} {
+    global hold_margin
+    set figures [eco_figures]
+    set electrical [expr {[dict get $figures max_slew] + [dict get $figures max_capacitance] + [dict get $figures max_fanout]}]
+    return [expr {$electrical > 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin}]
+}
+
 proc eco_stage {stage source route_options fill_cells after_route} {
-    global flow hold_margin
+    global flow hold_margin eco_rounds eco_setup_margin
 
     # what is left
     eco_parasitics ${stage}_routed
@@ -257,13 +276,17 @@ proc eco_stage {stage source route_options fill_cells after_route} {
     report_checks -path_delay min -corner ff -format full_clock_expanded -digits 1 > $left.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $left.electrical.rpt
     puts "ECO: before repair, [eco_summary $before]"
-    set electrical [expr {[dict get $before max_slew] + [dict get $before max_capacitance] + [dict get $before max_fanout]}]
-    set changes [dict create inserted {} resized {} moved {} removed {} nets {}]
+    set first [eco_snapshot]
     set repairs {}
+    set rerouted [dict create]
+    set round 0
 
     # Each repair runs only where its own target is missed: setup at 0, hold at the level's margin.
     # The router's hold repair otherwise pads endpoints that meet the margin narrowly.
-    if {$electrical > 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
+    while {$round < $eco_rounds && [eco_left]} {
+        incr round
+        set figures [eco_figures]
+        set electrical [expr {[dict get $figures max_slew] + [dict get $figures max_capacitance] + [dict get $figures max_fanout]}]
         global_route -start_incremental
         if {[llength $fill_cells] > 0} {
             remove_fillers
@@ -274,7 +297,7 @@ proc eco_stage {stage source route_options fill_cells after_route} {
             lappend repairs design
         }
         if {[sta::worst_slack -max] < 0} {
-            repair_timing -setup
+            repair_timing -setup -setup_margin $eco_setup_margin
             lappend repairs setup
         }
         if {[sta::worst_slack -min] < $hold_margin} {
@@ -291,22 +314,37 @@ proc eco_stage {stage source route_options fill_cells after_route} {
             global_connect
             check_placement
         }
-        if {[eco_changed $changes]} {
-            eco_reroute $changes $route_options
-            if {$after_route ne ""} {
-                {*}$after_route $route_options
-            }
-        } else {
+        if {![eco_changed $changes]} {
             global_route -end_incremental
+            puts "ECO: round $round changed nothing"
+            break
         }
+        eco_reroute $changes $route_options
+        if {$after_route ne ""} {
+            {*}$after_route $route_options
+        }
+        foreach net [dict get $changes nets] {
+            dict set rerouted $net 1
+        }
+        eco_parasitics ${stage}_round$round
+        puts "ECO: after round $round, [eco_summary [eco_figures]]"
     }
+    set changes [eco_changes $first]
+    dict set changes nets [lsort [dict keys $rerouted]]
     set checks [eco_route_checks $stage]
 
     # figures after
     eco_parasitics $stage
     set after [eco_figures]
     puts "ECO: after repair, [eco_summary $after]"
-    dict set changes repairs $repairs
+    set kinds {}
+    foreach repair $repairs {
+        if {$repair ni $kinds} {
+            lappend kinds $repair
+        }
+    }
+    dict set changes repairs $kinds
+    dict set changes rounds $round
     eco_report $stage $source $before $after $changes $checks
 }
 
