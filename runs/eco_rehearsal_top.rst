@@ -163,11 +163,11 @@ cell area, 267,152 um of signal wire, 8.48 mW and a drop of 1.23%, with no
 deck marker outside the stock rules. The sign-off of the second layout (leaf
 47) was stopped twice before it finished, to leave the machine to the
 release run. Size, structure and placement had passed on it, and the rest of
-it is still to run.
+it was not run.
 
-On the base now in the build folder (the new scan order) every pin and the
+On the base with the new scan order (commit c089fc9) every pin and the
 leaf of the change file resolve, and the capture flop's D net is ``net2612``
-there. Neither the stage nor a sign-off has run on that base.
+there. The stage and the variant sign-off on that base follow below.
 
 What was not run or not checked
 -------------------------------
@@ -181,9 +181,9 @@ What was not run or not checked
   flop off the chains. They were not run on this layout.
 - The project group (lock, goals, record) was not run, and the variant has no
   recorded figures.
-- The second layout (leaf 47) has the stage's route and timing only. Its
-  sign-off, and the stage and sign-off on the base with the new scan order,
-  are still to run.
+- The second layout on the earlier base (leaf 47) has the stage's route and
+  timing only; its sign-off was not finished. The layout on the base of
+  c089fc9 has the whole variant run below.
 - The deck ran on 103 of the die's 512 windows, and LVS traced the tile only
   to its pins.
 
@@ -197,5 +197,26 @@ and the stage applied the 59 directives with 10 spares, 20 nets touched and
 for the whole target). ``signoff run --only
 frozen,rtl,equiv,slack,clocks,electrical`` of the variant configuration then
 passed all six checks (frozen 74 s, equiv 114 s, rtl 218 s, electrical and
-slack 305 s, clocks 807 s). The other layout checks and the decks (drc and
-lvs) have not run on this base, and stand in the pending list.
+slack 305 s, clocks 807 s).
+
+``make eco-metal-top-signoff`` then ran the variant configuration with the
+groups logic, timing, layout and decks on the same layout, at eight
+threads, in 22 min 10 s::
+
+    PASS  frozen       3 of 3 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  electrical   19 of 19 items passed, 231 s
+    PASS  slack        54 of 54 items passed, 235 s
+    PASS  rtl          6 of 6 items passed, 282 s
+    PASS  lvs          7 of 7 items passed, 418 s
+    PASS  clocks       33 of 33 items passed, 612 s
+    PASS  drc          3 of 3 items passed, 1325 s
+    figures: synth_cells=8638 die_area_um2=49759 core_area_um2=49588 cell_area_um2=2458 wire_length_um=2.59e+05 power_mw=95.879 period_ns=0.909 setup_slack_ns=0.039861 hold_slack_ns=0.010279 timed_endpoints=45170 exceptions=21 excepted_endpoints=789 max_delays_ns=5.909
+    SIGNOFF PARTIAL fic_top_eco (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The other 14 checks that ran passed too (placement, size, structure,
+crossings, grid, parasitics, corners, macros, routing, exceptions,
+constrained, sdc, power and ir). PARTIAL is the verdict of any run that
+leaves groups out; the checks left out are those of the function and
+project groups, as for the tile's rehearsal. The deck ran on 103 of the
+die's 512 windows here too, and LVS traced the tile only to its pins.
