@@ -295,10 +295,13 @@ in the top's flow alone.
        extracted parasitics at SS and FF, repairs setup, hold, slew,
        capacitance and fanout with legal placement and an incremental
        detailed route, and reports what it changed. Violations left after
-       routing are fixed there.
+       routing are fixed there. Since release 1.2 it runs in rounds of
+       repair, reroute and extraction, at most three, and each setup
+       repair aims 10 ps past zero.
      - ECO report of each level in the release run. ECO bad input: a
        routed tile with a setup and a hold miss is repaired and routed
-       clean.
+       clean (in two rounds since release 1.2; one round had left
+       -11.8 ps, record "ECO stage in rounds, on the bad tile").
    * - L6
      - The top carried 7,719 timing repair buffers in 17,000 placed
        cells. Most hold buffers padded scan hops between flops of two

@@ -355,10 +355,13 @@ layout of the release run. They match the chains that the record "Scan on
 the final netlists" traced through the netlists, with every flop on a
 chain. The tile chains pass the scan-output clamps.
 
-Behind the clock tree each of the top's chains visits its flops leaf by
-leaf, the latest-clocked leaves first, so that a shift from one leaf to the
-next runs from a later to an earlier clock edge. The order of the top's
-chains therefore follows the tree of each layout, and ``fic_top_scan_order.csv``
+Behind the clock tree each of the top's chains groups its leaves along the
+clock tree (in practice the flops of one clock gate, or a subtree of the
+free flops), orders the groups by place from the scan_in pin to the chain's
+last flop, with a cost for hops that a fitted hold estimate finds short,
+and tours each group by place (since release 1.2; release 1.1 took the
+leaves latest-clocked first, regardless of place). The order of the top's
+chains therefore follows the tree and placement of each layout, and ``fic_top_scan_order.csv``
 of the hand-off gives it for the layout handed off. The tile's chains keep
 their order by place.
 
@@ -506,15 +509,14 @@ Known limits
   region itself. ``fab_pgood`` and the reset pins carry setup arcs in the
   Liberty views, although they are asynchronous inputs.
 - The top's own chains 32, 33, 35 and 36 lie in the north strip while their
-  pins sit on the south edge, and since release 1.1 every own chain starts
-  at the latest-clocked leaf of its tree wherever that leaf lies, so the
-  first and last links are long. In the final layout of release 1.1 those
-  of chains 32 to 36 run 103.5 to 326.3 um from pin to flop pin (Manhattan
-  distance), the longest into chain 35's first flop (239.8 um in the
-  layout of 1.0 by the same measure). Only another pin placement, band
-  split or chain start would shorten them. They are timed in shift mode
-  like every other link, with +352.4 ps of shift setup at SS in the top's
-  sign-off.
+  pins sit on the south edge, so their first and last links are long. Since
+  release 1.2 each chain keeps its last flop and orders its groups of
+  leaves by place from the scan_in pin, which shortened the first links. In
+  the final layout of release 1.2 the first and last links of chains 32 to
+  36 run 74.2 to 251.6 um from pin to flop pin (Manhattan distance), the
+  longest out of chain 35's last flop; in release 1.1 they ran 103.5 to
+  326.3 um. Only another pin placement or band split would shorten them
+  further. They are timed in shift mode like every other link.
 - Words in flight are lost when ``fab_pgood`` falls with the clamps open.
   The stream in units are emptied, and words inside the kernel are gone
   with the tiles' state, while the stream out units still deliver what
