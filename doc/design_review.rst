@@ -346,7 +346,10 @@ that reading, and each was settled by a run or a figure.
        route and the chosen one routed. Wire between flops 10,083 um at
        global route (target 9,000 um missed), scan-hop hold buffers 170
        (target 300), own power 8.27 mW on the routed trial (target
-       8.10 mW missed). Both misses are in the pending list.
+       8.10 mW missed). In release 1.2, with spares: wire between flops
+       10,243 um in the final placement (19,368 um in 1.1), 221 scan-hop
+       hold buffers, own power 8.51 mW at TT. The misses are in the
+       pending list.
    * - R1.1-2
      - The 200 ps slew limit of the buffer pruning rested on no study.
      - low
@@ -354,7 +357,10 @@ that reading, and each was settled by a run or a figure.
      - Slew limit of the buffer pruning: on release 1.1 the loads of the
        2,065 pruned nets moved by at most +59.7 ps from the global route
        estimate to the extracted wires at SS, and the worst load reads
-       240.0 ps against the 320 ps limit.
+       240.0 ps against the 320 ps limit. On release 1.2 (1,812 pruned
+       nets) the worst shift is +68.0 ps on a highest estimate of
+       249.4 ps, 317.4 ps against 320 ps; the limit stays, with a thin
+       margin that ``make analyses`` checks on every build.
    * - R1.1-3
      - The base had no spare cells, so no fix after tape-out could stay
        in the metal layers.
@@ -363,4 +369,6 @@ that reading, and each was settled by a run or a figure.
        the top), and a metal-only ECO stage that refuses any change to a
        base cell.
      - Spare cells at both levels, and the metal-only rehearsals on the
-       tile and at the top with their variant sign-off runs.
+       tile and at the top with their variant sign-off runs: frozen, rtl,
+       equiv, slack, clocks, electrical, drc and lvs passed at both levels
+       on the bases that release 1.2 rebuilds byte for byte.

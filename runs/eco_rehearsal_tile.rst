@@ -4,7 +4,8 @@ Metal-only ECO rehearsal on the tile
 We rehearsed a metal-only change on the routed tile with spare groups
 (twelve groups g00 to g11 of 14 cells, 168 spares among 15,312 placed
 cells). Its final DEF is the one that the flow of commit a601c25 builds
-(the same bytes, md5 9fe7cf00eaec), so the rehearsal holds for that base. The change was made in the RTL as a patch, synthesized again,
+(the same bytes, md5 9fe7cf00eaec), so the rehearsal holds for that base;
+the release run of 61455a7 (release 1.2) rebuilt the same bytes. The change was made in the RTL as a patch, synthesized again,
 and built into the routed tile by a change file that uses only spares,
 tie nets and rewiring. The released RTL and the tile's base layers stay as
 they are.

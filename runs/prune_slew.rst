@@ -134,16 +134,39 @@ routed wires.
 database that is not there stops with ``no database ...``, and a replay
 table with no rows stops the figures with ``no pruned nets``.
 
+Release 1.2
+-----------
+
+``make analyses`` ran the study on the build of the release run of 61455a7,
+whose top carries spares and the scan order by clock branch and place::
+
+    Pruned buffers 2336 on 1812 nets, prune_slew 200 ps, limit 320 ps, SS
+    nets                    nets  loads     min  median     p90     p99     max  est max  ext max
+    unchanged               1774   8365   -66.0    -1.9     2.2    17.5    48.3    249.4    253.1
+    ECO: loads moved          38    528  -128.0   -15.6    -2.8    -0.8    -0.7    149.9    132.8
+    all                     1812   8893  -128.0    -2.2     2.0    16.4    48.3    249.4    253.1
+    unchanged, from stage   1774   8365   -50.3    -1.5     2.9    21.3    68.0    241.5    253.1
+    worst extracted slew 253.1 ps at u_tile_0/cfg_data[17] (unchanged), limit 320 ps
+    worst shift 68.0 ps on 249.4 ps: 317.4 ps against 320 ps
+    PRUNE SLEW KEEP 200 ps
+
+The limit stays, with 2.6 ps to spare in this build against 26.5 ps in
+1.1. The highest estimate that the stage left rose from 233.8 to 249.4 ps,
+and the worst shift from +59.7 to +68.0 ps. No load reads over 253.1 ps on
+the extracted wires, and sign-off's slew check passed the build. The margin
+is thin: a build whose stage leaves a load near 252 ps on its estimate
+would fail the check, and the limit would then have to come down.
+
 Not checked
 -----------
 
-- One build, and the SS corner alone. TT and FF were not read.
+- Two builds (1.1 and 1.2), and the SS corner alone. TT and FF were not read.
 - The figures come from the router's timer on the final SPEF, without
   crosstalk. Sign-off's own slew check passed this build in the release run.
 - The slew that each trial judged was not kept. Readings (a) and (s) are
   the estimate at the end of the stage, after all trials.
-- The analysis is not in the ``analyses`` list, so ``make analyses`` does
-  not run it. It needs about five minutes, mostly the replay.
+- Since release 1.2 the analysis is in the ``analyses`` list. It needs
+  about six minutes, mostly the replay.
 - The replay follows the flow in the checkout. With a changed
   ``global_route.tcl`` or pruning it no longer matches the release build and
   the analysis stops.

@@ -1,6 +1,112 @@
 Release sign-off run
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 was judged on a clean checkout of commit 61455a7 whose parent
+folder holds the locked limits and the locked testbench, with an empty
+build folder. ``make signoff`` rebuilt the tile and the top from the RTL
+to GDS through their ECO stages, wrote both levels' views, ran the whole
+sign-off of each level in the func, off and shift modes at SS, TT and FF
+with their figures recorded (at eight threads, one at a time), and then
+the 29 own checks with their bad inputs. After it, ``make analyses``,
+``make handoff``, ``make handoff-sdc-check`` and the layout pictures ran on
+the same build, beside ``signoff run --release`` of the top and then of
+the tile. The run took 2 h 12 min, from 15:18 to 17:30 UTC on 2026-12-24::
+
+    === tile-signoff passed in 1580 s
+    SIGNOFF PASS fic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    === top-signoff passed in 1844 s
+    SIGNOFF PASS fic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    29 passed, 0 failed
+    make signoff exit 0
+    signoff run -j 8 signoff/fic_top.toml --release
+    SIGNOFF PASS fic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff run -j 8 signoff/fic_tile.toml --release
+    SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check compared the project with the locked limits at both levels
+(``PASS lock 3 of 3 items passed`` in both release runs), and the record
+check compared each level's figures with those that ``make signoff`` had
+just recorded (17 and 20 items). The own checks include, new in 1.2, the
+ECO stage's bad tile (repaired in two rounds to +9.2 ps setup and +9.6 ps
+hold; ``runs/eco_rounds.rst``), the spare reports of both levels and their
+bad input, and the nine bad change files that the metal-only stage refuses.
+
+The rebuilt ``final.def`` of the tile (md5 9fe7cf00eaec) and of the top
+(md5 d4047a27d211) are the bytes of the bases on which both metal-only
+rehearsals passed their variant sign-offs (``runs/eco_rehearsal_tile.rst``,
+``runs/eco_rehearsal_top.rst``), and the bytes that the build of c089fc9
+gave. The top's ECO stage repaired hold on the routed wires::
+
+    ECO: repair of hold, 227 cells inserted, 50 resized, 0 moved, 0 removed, 515 nets rerouted
+
+with +40.7 ps setup at SS and +3.4 ps hold at FF before it and +11.4 ps
+hold after it, by the flow's own timing on extracted wires, in one round.
+The tile's ECO stage found nothing to repair.
+
+=================================== ============ ============ ============
+figure                              fic_tile     fic_top      limit
+=================================== ============ ============ ============
+setup slack, worst (SS, all modes)  +23.0 ps     +39.9 ps     0
+setup slack, func SS                +23.0 ps     +41.9 ps     0
+hold slack, worst (FF)              +8.7 ps      +10.3 ps     0
+shift setup slack (SS)              +4546 ps     +359.9 ps    0
+port registers from the mean, SS    5.3 ps       12.5 ps      45.5 ps
+clock slew (TT)                     30.4 ps      23.3 ps      60 ps
+static drop                         0.25%        1.41%        0.6%, 1.8%
+placed cells (spares included)      15,312       12,262
+synthesis cells                     11,711       8,627        30,000, 42,000
+die area                            3,998.7 um2  49,759.3 um2 4,000, 49,800
+power at the workload               10.9 mW      95.9 mW
+line and branch coverage            100%, 100%   99.6%, 99.3% 90%
+mutants caught, control mutants     100%, 100%   96.7%, 100%  85%, 70%
+=================================== ============ ============ ============
+
+The top's drop by net, each at its worst point::
+
+    drop/VDD_AON 1.238 % (at most 1.8), 8.67 mV at u_stream_in_1.entry_1[14]$_DFF_P_ (116.343, 156.6)
+    drop/VDD_FAB 1.0891 % (at most 1.8), 7.62 mV at u_tile_0 (41.121, 114.417)
+    drop/VSS 1.4104 % (at most 1.8), 9.87 mV at rebuffer1908 (117.936, 155.79)
+
+``make analyses`` ran its seven analyses (the pruning's slew study is new
+in the list) and their bad inputs, all passing, and ``make
+handoff-sdc-check`` passed, every slack equal under our constraints and
+the plain SDC::
+
+    fic_tile  func              8.6144          8.6144            9.0135         9.0135        0.0000
+    fic_top   func             40.6565         40.6565           11.3603        11.3603        0.0000
+    fic_top   shift           347.9445        347.9445           11.3603        11.3603        0.0000
+    handoff sdc check passed
+
+The hand-off folder holds 34 files, the spare lists of both levels among
+them (168 and 140 rows). Its MANIFEST names the commit as
+``61455a7...-dirty``: the checkout differed from the commit only by the
+figures that ``make signoff`` records into ``runs/signoff.csv`` and by the
+pictures that the picture and drop map targets write into ``doc/images/``,
+which the commits after 61455a7 carry.
+
+The scan wire between the top's flops (10,243 um) was read by
+``scripts/scan_length.tcl`` on the working build, whose top ``final.def``
+has the release run's bytes (md5 d4047a27d211).
+
+The recorded figures are in ``runs/signoff.csv``. They moved from those of
+1.1 at both levels with the spares and the new scan order. The figures of
+each analysis in 1.2 are in its record where it has a Release 1.2 part,
+and the repair buffer classes are in the README.
+
+Releases 1.1 and 1.0 stay buildable. On the same machine, clean clones of
+fba0a18 and 1574866 rebuilt both levels to GDS and views (``make tile-gds
+tile-views top-gds top-views``, one after the other, at four threads):
+fba0a18 gave the tile's ``final.def`` of 1.1 (sha256 cb4878b66423), the
+top's ``final.def`` of 1.1's release run (sha256 7301aef35155) and the
+same bytes for all eight LEF and Liberty views; 1574866 gave the top's
+``final.def`` of 1.0's release run (sha256 51221fcd257e) and the tile's
+of 1.0 and 1.1. No sign-off ran on these rebuilds.
+
+The items left out in 1.0 (below) are left out in 1.2 as well.
+
 Release 1.1
 -----------
 

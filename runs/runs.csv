@@ -46,3 +46,7 @@ release_signoff,2026-12-24,a2843da,fic_top,signoff,45.3,0.0,10.7,1,0,,11469,rele
 fic_top_repair_H1,2026-12-24,8fbe798,fic_top,signoff,45.8,0.0,10.3,,,,11735,top flow of 8fbe798 on the a2843da tile; signoff --only electrical and slack PASS; 2458 repair buffers
 release_signoff,2026-12-24,fba0a18,fic_tile,signoff,22.5,0.0,8.9,0,0,2128.0,15216,release 1.1: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; DEF and views byte for byte those of 1574866; ECO nothing to repair
 release_signoff,2026-12-24,fba0a18,fic_top,signoff,45.4,0.0,10.3,0,0,2394.5,11735,release 1.1: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; 2458 repair buffers; own power 8.32 mW at TT; drop 1.20% VDD_AON 1.08% VDD_FAB 1.37% VSS; ECO 131 hold cells; 25 of 25 targets passed
+eco_rounds_bad_tile,2026-12-24,61455a7,fic_tile,eco,9.2,0.0,9.6,,0,,,ECO stage in rounds on the bad tile of c089fc9: -49.2 ps setup and -9.7 ps hold repaired in 2 rounds; 172 cells inserted 287 resized 1014 nets rerouted; one round had left -11.8 ps
+eco_rehearsal_top_c089fc9,2026-12-24,3e2f833,fic_top,signoff,39.9,0.0,10.3,,0,2458.0,,metal-only rehearsal on the top of c089fc9 (CTRL[2] on spare group g06); variant sign-off of logic timing layout and decks: 22 checks passed including frozen rtl equiv slack clocks electrical drc lvs; function and project groups not run
+release_signoff,2026-12-24,61455a7,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.2: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; 168 spares; final.def md5 9fe7cf00eaec; ECO nothing to repair
+release_signoff,2026-12-24,61455a7,fic_top,signoff,39.9,0.0,10.3,0,0,2458.0,12262,release 1.2: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; 140 spares; 2781 repair buffers; own power 8.51 mW at TT; drop 1.24% VDD_AON 1.09% VDD_FAB 1.41% VSS; ECO 227 hold cells; 29 of 29 own checks passed

@@ -5,30 +5,30 @@ fic_tile,bench_tile_nibbles_per_cycle,32
 fic_tile,bench_tile_words_per_cycle,20
 fic_tile,bench_workload_end_ns,18243.6
 fic_tile,bench_workload_start_ns,63.63
-fic_tile,cell_area_um2,2127.95
+fic_tile,cell_area_um2,2146.29
 fic_tile,core_area_um2,3721.05
 fic_tile,die_area_um2,3998.7
 fic_tile,excepted_endpoints,0
 fic_tile,exceptions,4
-fic_tile,hold_slack_ns,0.008895
+fic_tile,hold_slack_ns,0.008708
 fic_tile,period_ns,0.909
-fic_tile,power_mw,10.8778
-fic_tile,setup_slack_ns,0.022516
+fic_tile,power_mw,10.9211
+fic_tile,setup_slack_ns,0.02304
 fic_tile,synth_cells,11711
 fic_tile,timed_endpoints,13656
-fic_tile,wire_length_um,138121
+fic_tile,wire_length_um,136243
 fic_top,bench_bus_words_per_cycle,1
 fic_top,bench_edge_words_per_cycle,8
-fic_top,cell_area_um2,2394.47
+fic_top,cell_area_um2,2458.01
 fic_top,core_area_um2,49588.3
 fic_top,die_area_um2,49759.3
 fic_top,excepted_endpoints,789
 fic_top,exceptions,21
-fic_top,hold_slack_ns,0.01028
+fic_top,hold_slack_ns,0.010279
 fic_top,max_delays_ns,5.909
 fic_top,period_ns,0.909
-fic_top,power_mw,95.3437
-fic_top,setup_slack_ns,0.04538
+fic_top,power_mw,95.8757
+fic_top,setup_slack_ns,0.039869
 fic_top,synth_cells,8627
-fic_top,timed_endpoints,45117
-fic_top,wire_length_um,266758
+fic_top,timed_endpoints,45167
+fic_top,wire_length_um,258889

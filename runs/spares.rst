@@ -35,8 +35,10 @@ the good tile to a 5 um reach. The report refuses all four.
 Counts
 ------
 
-The figures are from the final databases of the build of commit c089fc9,
-which the release run rebuilt (see "Release sign-off").
+The figures are from the final databases of the build of commit c089fc9.
+The release run of 61455a7 (release 1.2) rebuilt both final DEFs with the
+same bytes (tile md5 9fe7cf00eaec, top md5 d4047a27d211), so they hold for
+release 1.2.
 
 =================================== =============== ===============
 figure                              fic_tile        fic_top
@@ -111,7 +113,8 @@ hold slack, FF (flow, extracted)    +9.1 ps      +9.0 ps
 
 The sign-off figures of release 1.1 are from its release run, and those
 with spares from ``make tile-signoff`` on the build of commit c089fc9
-(SIGNOFF PASS, 28 passed).
+(SIGNOFF PASS, 28 passed); the release run of 61455a7 gave the same
++23.0 ps and +8.7 ps.
 
 The top
 -------
