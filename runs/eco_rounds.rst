@@ -95,7 +95,10 @@ Weaknesses
 ----------
 
 - The rounds repair a bad tile that misses by about 5% of the period. A
-  larger miss is not tried.
+  larger miss is not tried. At the top, two trial builds with a lower hold
+  margin at the tree stage took two rounds of hold repair in the ECO stage
+  and ended with +10.1 and +10.7 ps of hold at FF (spare cell record,
+  "Hold margin of the tree stage").
 - Six rounds without a margin ended with open nets after the fifth
   reroute. The stage stops at three rounds, and the extraction refuses a
   layout with open nets, so such a run fails rather than passes; the cause

@@ -50,3 +50,6 @@ eco_rounds_bad_tile,2026-12-24,61455a7,fic_tile,eco,9.2,0.0,9.6,,0,,,ECO stage i
 eco_rehearsal_top_c089fc9,2026-12-24,3e2f833,fic_top,signoff,39.9,0.0,10.3,,0,2458.0,,metal-only rehearsal on the top of c089fc9 (CTRL[2] on spare group g06); variant sign-off of logic timing layout and decks: 22 checks passed including frozen rtl equiv slack clocks electrical drc lvs; function and project groups not run
 release_signoff,2026-12-24,61455a7,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.2: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; 168 spares; final.def md5 9fe7cf00eaec; ECO nothing to repair
 release_signoff,2026-12-24,61455a7,fic_top,signoff,39.9,0.0,10.3,0,0,2458.0,12262,release 1.2: make signoff on a clean checkout with the lock compared; SIGNOFF PASS in func off and shift at SS TT FF; 140 spares; 2781 repair buffers; own power 8.51 mW at TT; drop 1.24% VDD_AON 1.09% VDD_FAB 1.41% VSS; ECO 227 hold cells; 29 of 29 own checks passed
+top_tree_hold_margin_4,2026-12-24,f4fba2f-dirty,fic_top,eco,37.9,0.0,10.7,,0,,,trial on the build of 61455a7: tree-stage hold margin 4 ps for the top; 2803 repair buffers; ECO hold in two rounds (213 and 45 cells)
+top_tree_hold_margin_0,2026-12-24,f4fba2f-dirty,fic_top,eco,37.2,0.0,10.1,,0,,,trial on the build of 61455a7: tree-stage hold margin 0 ps for the top; 2843 repair buffers; ECO hold in two rounds (238 and 49 cells)
+top_tree_hold_none,2026-12-24,f4fba2f-dirty,fic_top,eco,43.7,0.0,9.0,,0,,,trial on the build of 61455a7: no tree-stage hold repair for the top; 3100 repair buffers; 1137 hold buffers at global route

@@ -139,3 +139,41 @@ Nearly all of the rise is hold repair at the tree, global route and ECO
 stages (227 hold cells inserted by the ECO after routing, against 131 in
 release 1.1). No placement of the groups that we tried brought the count
 back to 2,458, and the target stays listed in the pending list.
+
+Hold margin of the tree stage
+-----------------------------
+
+The repair classes of release 1.2 show 72 hold buffers that the tree
+stage put on the data outputs of stream out units 2 and 3, which keep 31
+to 36 ps of hold slack on the routed wires. At the tree stage, on
+placement estimates, ``stream_out2_data[17]`` read 2.8 ps of hold slack
+without its buffer, against the level's 8 ps margin; its output delay
+counts from the clock at a register of stream out unit 1, which arrived
+40 ps after the launch there and 33 ps after it on the routed tree. The
+tree stage's margin was the lead. Three trials on the build of 61455a7,
+each rerunning the top from its tree stage with only the tree stage's
+hold repair changed (the global route and ECO stages kept the 8 ps
+margin). The trials edited a copy of ``flow/lib/cts.tcl`` so that, for
+the top alone, ``repair_hold`` ran with the level's margin set to 4 or
+0 ps, or did not run; that edit is not committed. Each took about three
+minutes at four threads:
+
+=============================================== ============ ============ =========== ===========
+tree stage's hold repair                        tree stage   global route repair       setup SS,
+                                                hold buffers hold buffers buffers      hold FF
+                                                                          (ECO added)  (flow)
+=============================================== ============ ============ =========== ===========
+margin 8 ps (release 1.2)                       543          297          2,781 (227) +40.7, +11.4
+margin 4 ps                                     528          300          2,803 (258) +37.9, +10.7
+margin 0 ps                                     543          301          2,843 (287) +37.2, +10.1
+none                                            0            1,137        3,100 (103) +43.7, +9.0
+=============================================== ============ ============ =========== ===========
+
+With margins of 4 and 0 ps the ECO stage repaired hold in two rounds
+(213 and 45 cells, 238 and 49 cells). The tree stage found 299 endpoints missing hold at a margin of 0, by up
+to 65.7 ps (``u_stream_in_2.entry_1[29]``, an input port path), so most
+of its buffers answer real misses, and a lower margin there only moves
+repair to later stages, where it costs more. The margin stays at 8 ps, and
+the figures of the flow's own timing on the final extraction are those
+of the ECO stage's report.
+
