@@ -30,6 +30,7 @@ module fic_ctrl_bridge (
     output reg  [4:0]  data_low,
     input  wire        fabric_reset,
     input  wire        clamp,
+    input  wire        config_lost,
     input  wire [7:0]  clock_enable,
     input  wire [3:0]  join_mask,
     input  wire [19:0] thresholds
@@ -145,7 +146,7 @@ module fic_ctrl_bridge (
 
     always @(*) begin
         case (access_select)
-            3'd0:    selected_low = {3'd0, clamp, fabric_reset};
+            3'd0:    selected_low = {2'd0, config_lost, clamp, fabric_reset};
             3'd3:    selected_low = {1'b0, join_mask};
             3'd4:    selected_low = thresholds[4:0];
             3'd5:    selected_low = thresholds[9:5];

@@ -16,10 +16,12 @@ module fic_power_ctrl (
     input  wire       write_fabric_reset,
     input  wire       write_clamp,
     input  wire [7:0] write_clock_enable,
+    input  wire       write_config_lost,
 
     output reg        fabric_reset,
     output reg        clamp,
     output reg  [7:0] clock_enable,
+    output reg        config_lost,
 
     output wire       clamp_n,
     output wire       scan_clamp_n,
@@ -107,6 +109,17 @@ module fic_power_ctrl (
     end
 
     assign tiles_ready = open_count[3];
+
+    // configuration lost
+    // Set while the tiles are held in reset, which clears their configuration,
+    // and cleared by a CTRL write of 1 to bit 2 once firmware has reloaded them.
+    always @(posedge clk) begin
+        if (!tile_rst_n) begin
+            config_lost <= 1'b1;
+        end else if (ctrl_write && write_config_lost) begin
+            config_lost <= 1'b0;
+        end
+    end
 
     // No clock edge reaches an unpowered tile. The tile reset is still held
     // for 16 cycles with the clocks running once power good returns.

@@ -165,6 +165,7 @@ module fic_top (
     wire [4:0]  write_low;
     wire        fabric_reset;
     wire        clamp;
+    wire        config_lost;
     wire [7:0]  clock_enable;
     wire [3:0]  join_mask;
     wire [19:0] thresholds;
@@ -192,6 +193,7 @@ module fic_top (
         .data_low     (write_low),
         .fabric_reset (fabric_reset),
         .clamp        (clamp),
+        .config_lost  (config_lost),
         .clock_enable (clock_enable),
         .join_mask    (join_mask),
         .thresholds   (thresholds)
@@ -256,9 +258,11 @@ module fic_top (
         .write_fabric_reset (write_low[0]),
         .write_clamp        (write_low[1]),
         .write_clock_enable (write_high),
+        .write_config_lost  (write_low[2]),
         .fabric_reset       (fabric_reset),
         .clamp              (clamp),
         .clock_enable       (clock_enable),
+        .config_lost        (config_lost),
         .clamp_n            (clamp_n),
         .scan_clamp_n       (scan_clamp_n),
         .stream_enable_next (stream_enable_next),
