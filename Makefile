@@ -39,7 +39,7 @@ OWN_CHECKS = check-scan-tile check-scan-tile-bad check-reset-x-tile check-reset-
 	check-scan-top check-scan-top-bad check-reset-x-top check-reset-x-top-bad \
 	flat-timing flat-timing-bad check-isolation check-isolation-bad check-power-off check-power-off-bad \
 	check-targets-tile check-targets-top check-targets-bad eco-tile-bad \
-	spare-report-tile spare-report-top spare-report-bad eco-metal-bad
+	spare-report-tile spare-report-top spare-report-bad eco-metal-bad eco-metal-hold-bad
 
 own-checks:
 	@scripts/ci.sh $(OWN_CHECKS)

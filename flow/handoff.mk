@@ -34,6 +34,10 @@ HANDOFF_CHAINS_fic_top  = $(TOP_SCAN_CHAINS)
 HANDOFF_SCAN_PARTS_fic_top  = $(HANDOFF)/fic_tile/fic_tile.v
 HANDOFF_SCAN_REPORT_fic_top = $(HANDOFF_FROM_fic_tile)/reports/scan_chains.rpt
 
+# Spares used by a metal-only change are marked from the change record that the spare report reads
+HANDOFF_SPARE_CHANGE_fic_tile = $(SPARE_TILE_CHANGE)
+HANDOFF_SPARE_CHANGE_fic_top  = $(SPARE_TOP_CHANGE)
+
 # Commit of the working tree, taken once a run
 handoff_commit_now = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain | head -1),-dirty)
 HANDOFF_COMMIT = $(eval HANDOFF_COMMIT := $(handoff_commit_now))$(HANDOFF_COMMIT)
@@ -109,10 +113,12 @@ $(HANDOFF)/$(1)/$(1)_scan.csv $(HANDOFF)/$(1)/$(1)_scan_order.csv &: $(HANDOFF)/
 	@$$(call handoff_record,$(HANDOFF)/$(1)/$(1)_scan.csv)
 	@$$(call handoff_record,$(HANDOFF)/$(1)/$(1)_scan_order.csv)
 
-# spare cells placed in the final DEF, refused unless every input is on its group's tie net
-$(HANDOFF)/$(1)/$(1)_spares.csv: $(HANDOFF_FROM_$(1))/final.def scripts/handoff_spares.py
+# spare cells placed in the final DEF, refused unless every input is on its group's tie net or
+# the change record lists the cell
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(HANDOFF_FROM_$(1))/final.def scripts/handoff_spares.py $(abspath $(HANDOFF_SPARE_CHANGE_$(1)))
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	python3 scripts/handoff_spares.py --def $$< --lef $(KIT_LEFS) --output $$@.part \
+		$(if $(HANDOFF_SPARE_CHANGE_$(1)),--change $(HANDOFF_SPARE_CHANGE_$(1))) \
 		> $(HANDOFF_LOGS)/$(1)_spares.log; status=$$$$?; cat $(HANDOFF_LOGS)/$(1)_spares.log; exit $$$$status
 	mv $$@.part $$@
 	@$$(call handoff_record,$$@)
@@ -140,7 +146,8 @@ HANDOFF_NOTE_SDC = fic_tile/*.sdc and fic_top/*.sdc: written by write_sdc from o
 HANDOFF_NOTE_BUMPS = fic_top/fic_top_bumps.csv: bump centres in um from the die's lower left corner. The bumps are not \
 	drawn in the GDS, and each lands on the straps of its net on the layer given
 HANDOFF_NOTE_SPARES = fic_tile/fic_tile_spares.csv and fic_top/fic_top_spares.csv: spare cells of the final DEF, one row \
-	a cell, with the lower left corner in um, the orientation, the group and the tie net of every input pin
+	a cell, with the lower left corner in um, the orientation, the group and the tie net of every input pin. A spare that \
+	a metal-only change took is marked used or rewired, with the change and the instance name it has now
 
 .PHONY: handoff handoff-sdc-check handoff-sdc-check-bad
 handoff: $(HANDOFF)/MANIFEST
@@ -151,12 +158,15 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/handoff.m
 		--note "$(HANDOFF_NOTE_BUMPS)" --note "$(HANDOFF_NOTE_SPARES)" --output $@
 
 # The spare table must be refused for an input off its tie net, a group
-# without ties and a DEF without spares, each made from the tile's final DEF.
+# without ties and a DEF without spares, each made from the tile's final DEF,
+# and for a change record that names a spare the tile's DEF does not hold.
 HANDOFF_SPARES_BAD = $(HANDOFF_WORK)/spares_bad
+HANDOFF_COMMA := ,
 
-# $(1) bad DEF, $(2) expected text
+# $(1) bad DEF, $(2) expected text, $(3) change record
 define handoff_spares_refuse
 	@if python3 scripts/handoff_spares.py --def $(1) --lef $(KIT_LEFS) --output $(basename $(1)).csv \
+		$(if $(3),--change $(3)) \
 		> $(basename $(1)).log 2>&1; then cat $(basename $(1)).log; echo "the spare table passed a bad DEF"; exit 1; fi
 	@grep -qF -- "$(2)" $(basename $(1)).log \
 		|| { cat $(basename $(1)).log; echo "the spare table failed, but not with '$(2)'"; exit 1; }
@@ -167,11 +177,16 @@ endef
 handoff-spares-bad: $(HANDOFF_FROM_fic_tile)/final.def scripts/handoff_spares.py
 	@rm -rf $(HANDOFF_SPARES_BAD) && mkdir -p $(HANDOFF_SPARES_BAD)
 	sed -E '0,/^(\s*- spare_g00_lo)\b/s//\1_moved/' $< > $(HANDOFF_SPARES_BAD)/off_tie.def
-	$(call handoff_spares_refuse,$(HANDOFF_SPARES_BAD)/off_tie.def,is on spare_g00_lo_moved, not on a tie net of g00)
+	$(call handoff_spares_refuse,$(HANDOFF_SPARES_BAD)/off_tie.def,is on spare_g00_lo_moved$(HANDOFF_COMMA) not on a tie net of g00)
 	sed -E '/^\s*- spare_g00_tie(hi|lo) /d' $< > $(HANDOFF_SPARES_BAD)/no_ties.def
 	$(call handoff_spares_refuse,$(HANDOFF_SPARES_BAD)/no_ties.def,group g00 has no tiehi and no tielo cell)
 	sed 's/spare_/kept_/g' $< > $(HANDOFF_SPARES_BAD)/none.def
 	$(call handoff_spares_refuse,$(HANDOFF_SPARES_BAD)/none.def,holds no spare cells)
+	printf '%s\n' 'rtl: flag register in spare group g04' 'spares_used 1' \
+		'spare spare_g04_dff used as eco_other_reg SDFHx1_ASAP7_75t_L at 9.000 28.890' > $(HANDOFF_SPARES_BAD)/stray.rpt
+	ln -sfn $< $(HANDOFF_SPARES_BAD)/stray.def
+	$(call handoff_spares_refuse,$(HANDOFF_SPARES_BAD)/stray.def,change record names spare spare_g04_dff as eco_other_reg$(HANDOFF_COMMA) \
+		which is not in $(HANDOFF_SPARES_BAD)/stray.def,$(HANDOFF_SPARES_BAD)/stray.rpt)
 
 # Plain SDC against sign-off constraints
 # Each level and mode is timed twice on the final database with the SS and

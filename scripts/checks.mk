@@ -116,7 +116,7 @@ TOP_BUILD ?= build/fic_top
 # the whole RTL, the tile's included (the top's synthesis list leaves it out)
 TOP_CHECK_RTL ?= $(wildcard rtl/*.v)
 
-TOP_SCAN_STAGE     ?= 4_cts
+TOP_SCAN_STAGE     ?= final
 TOP_SCAN_NETLIST   ?= $(TOP_BUILD)/$(TOP_SCAN_STAGE).v
 TOP_TILE_NETLIST   ?= $(TILE_SCAN_NETLIST)
 TOP_SCAN_REPORT    ?= $(TOP_BUILD)/reports/scan_chains.rpt
@@ -171,8 +171,12 @@ check-reset-x-top-bad: $(CELL_MODELS)
 
 # Spare cells
 # The report must refuse a copy of the routed tile with a group taken out, a group short of a
-# kind and an open spare input, and the good tile held to a reach it cannot meet.
+# kind and an open spare input, and the good tile held to a reach it cannot meet. A copy whose
+# group g03 a change has used must be refused without its change record, with a record that
+# leaves out a rewired spare and with one that names a spare it does not hold, and pass with
+# the right record.
 SPARE_BAD ?= $(CHECKS_BUILD)/bad_spares
+SPARE_USED = $(SPARE_BAD)/used
 
 .PHONY: spare-report-bad
 spare-report-bad:
@@ -187,3 +191,24 @@ spare-report-bad:
 		spare_g07_nand2_1/B is not tied)
 	$(call expect_faults,spare-report-tile SPARE_REACH=5 SPARE_TILE_REPORTS=$(SPARE_BAD)/reach,$(SPARE_BAD)/reach.log, \
 		over the limit of 5.0 um)
+	@mkdir -p $(SPARE_USED)
+	SPARE_DB=$(TILE_BUILD)/final.odb SPARE_USED_DB=$(SPARE_USED)/final.odb \
+		$(call layout,tests/cases/break_spares.tcl) > $(SPARE_USED)/change.log 2>&1 \
+		|| { tail -20 $(SPARE_USED)/change.log; exit 1; }
+	$(call expect_faults,spare-report-tile SPARE_TILE_DB=$(SPARE_USED)/final.odb SPARE_TILE_CHANGE= \
+		SPARE_TILE_REPORTS=$(SPARE_USED)/no_record,$(SPARE_USED)/no_record.log, \
+		spare_g03_inv_0/A is not tied; spare_g03_nand2_0/A is not tied; \
+		group g03 is incomplete; it lacks spare_g03_dff)
+	$(call expect_faults,spare-report-tile SPARE_TILE_DB=$(SPARE_USED)/final.odb \
+		SPARE_TILE_CHANGE=$(SPARE_USED)/partial.rpt SPARE_TILE_REPORTS=$(SPARE_USED)/partial,$(SPARE_USED)/partial.log, \
+		spare_g03_nand2_0/A is not tied)
+	$(call expect_faults,spare-report-tile SPARE_TILE_DB=$(SPARE_USED)/final.odb \
+		SPARE_TILE_CHANGE=$(SPARE_USED)/stray.rpt SPARE_TILE_REPORTS=$(SPARE_USED)/stray,$(SPARE_USED)/stray.log, \
+		change record names spare spare_g04_dff as eco_other_reg; which is not in $(SPARE_USED)/final.odb)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory spare-report-tile SPARE_TILE_DB=$(SPARE_USED)/final.odb \
+		SPARE_TILE_CHANGE=$(SPARE_USED)/change.rpt SPARE_TILE_REPORTS=$(SPARE_USED)/record > $(SPARE_USED)/record.log 2>&1 \
+		|| { cat $(SPARE_USED)/record.log; echo "the report refused a used group with its change record"; exit 1; }
+	@grep -E "^g03 .* incomplete \(used by change\)$$" $(SPARE_USED)/record/spares.rpt \
+		&& grep -E "^spares_(used|rewired) " $(SPARE_USED)/record/spares.rpt \
+		&& grep -E "^(used|rewired) by change" $(SPARE_USED)/record/spares.rpt \
+		|| { echo "the report with the change record does not give group g03 as used by the change"; exit 1; }

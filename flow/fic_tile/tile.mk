@@ -162,15 +162,18 @@ $(TILE_VIEWS)/fic_tile_%.lib: $(TILE_BUILD)/final.odb $(TILE_VIEWS)/sdc/func.sdc
 # spare cells of the routed tile; the report reads the database and never rebuilds it
 SPARE_TILE_DB      ?= $(TILE_BUILD)/final.odb
 SPARE_TILE_REPORTS ?= $(TILE_BUILD)/reports
+# the record of a metal-only change, whose spares are then reported as used by it
+SPARE_CHANGE ?=
+SPARE_TILE_CHANGE  ?= $(SPARE_CHANGE)
 .PHONY: spare-report-tile
 spare-report-tile:
 	@test -f $(SPARE_TILE_DB) || { echo "no tile database at $(SPARE_TILE_DB)"; exit 1; }
 	@mkdir -p $(SPARE_TILE_REPORTS)
 	$(TILE_SESSION) FLOW_REPORTS=$(SPARE_TILE_REPORTS) SPARE_DB=$(SPARE_TILE_DB) $(if $(SPARE_REACH),SPARE_REACH=$(SPARE_REACH)) \
-		$(call layout,scripts/spare_report.tcl) \
+		SPARE_CHANGE=$(SPARE_TILE_CHANGE) $(call layout,scripts/spare_report.tcl) \
 		> $(SPARE_TILE_REPORTS)/spare_report.log 2>&1 || { grep "^FAIL" $(SPARE_TILE_REPORTS)/spare_report.log; \
 		tail -3 $(SPARE_TILE_REPORTS)/spare_report.log; exit 1; }
-	@sed -n '/^figure/,/^$$/p' $(SPARE_TILE_REPORTS)/spares.rpt
+	@sed -n '2{/^Changed by/p}; /^figure/,/^$$/p' $(SPARE_TILE_REPORTS)/spares.rpt
 	@tail -1 $(SPARE_TILE_REPORTS)/spares.rpt
 
 # whole sign-off, one at a time on the machine

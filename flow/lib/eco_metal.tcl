@@ -268,6 +268,62 @@ proc check_connections {} {
     }
 }
 
+# Nets of the trees below some ports: through buffers and inverters, and
+# through a clock gate's clock pin, down to the first other cell.
+proc tree_nets {ports} {
+    global kit
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set queue {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $nets [$net getId]]} {
+            continue
+        }
+        dict set nets [$net getId] [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match $kit(clock_gates) $master]} {
+                if {$pin ne "CLK"} {
+                    continue
+                }
+            } elseif {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc clock_ports {} {
+    set ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_property $source is_port]} {
+                lappend ports [get_full_name $source]
+            }
+        }
+    }
+    return [lsort -unique $ports]
+}
+
 # database, liberty and constraints
 load_liberty {ss tt ff}
 read_db $start_db
@@ -319,6 +375,33 @@ dict for {id name} $touched_spares {
     }
 }
 
+# held trees
+# The router moves neighbours' wires to make room, clock trunks among them.
+# Every clock net and every net of the scan_en and test_mode trees that the
+# change does not connect to is made special for the route, so that the router
+# takes its wires as fixed shapes, and is made a signal net again afterwards.
+if {![info exists ::env(ECO_HOLD)]} {
+    set ::env(ECO_HOLD) 1
+}
+set held_class [dict create]
+foreach {class ports} [list clock [clock_ports] scan_enable {scan_en} test_mode {test_mode}] {
+    dict for {id name} [tree_nets $ports] {
+        if {![dict exists $held_class $id]} {
+            dict set held_class $id $class
+        }
+    }
+}
+set held {}
+dict for {id class} $held_class {
+    set net [odb::dbNet_getNet $block $id]
+    if {[dict exists $touched_nets [$net getName]] || [$net isSpecial] || $::env(ECO_HOLD) == 0} {
+        continue
+    }
+    $net setSpecial
+    lappend held $net
+}
+puts "ECO holds [llength $held] nets of the clock, scan_en and test_mode trees"
+
 # reroute
 # Only the touched nets lose their wires. The router may still move the wires
 # of neighbours, which is why every net is compared afterwards.
@@ -332,6 +415,9 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $flow(reports)/eco_metal.drc.rpt
+foreach net $held {
+    $net clearSpecial
+}
 compare_cells $cells_before "by the route"
 
 # router checks
@@ -351,10 +437,21 @@ dict for {id points} $wires_after {
     }
 }
 set untouched {}
+set moved_class [dict create clock 0 scan_enable 0 test_mode 0 signal 0]
+set held_moved {}
 foreach name $rerouted {
     if {![dict exists $touched_nets $name]} {
-        lappend untouched $name
+        set id [[$block findNet $name] getId]
+        set class [expr {[dict exists $held_class $id] ? [dict get $held_class $id] : "signal"}]
+        dict incr moved_class $class
+        lappend untouched [list $name $class]
+        if {$class ne "signal"} {
+            lappend held_moved $name
+        }
     }
+}
+if {[llength $held_moved] > 0} {
+    fail "the route moved [llength $held_moved] held nets, first [join [lrange $held_moved 0 4] {, }]"
 }
 
 # results
@@ -364,6 +461,72 @@ write_db  $flow(results)/final.odb
 write_def $flow(results)/final.def
 set physical_cells [expr {[info exists fill_cells] ? $fill_cells : {}}]
 write_verilog -remove_cells $physical_cells $flow(results)/final.v
+
+# scan chains
+# The chain report is written anew from the changed database, so that a flop
+# the change stitches in is counted where it is.
+# Repair leaves buffers, hold cells and inverters in a chain, which are passed.
+proc chain_flops {bit} {
+    global kit
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set flops {}
+    while {1} {
+        set next {}
+        set nets [list $net]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets current]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq $kit(scan_input) && [$inst findITerm $kit(scan_enable)] ne "NULL"} {
+                    lappend next $inst
+                } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            fail "scan chain $bit forks at net [$net getName]"
+        }
+        set flop [lindex $next 0]
+        if {$flop in $flops} {
+            fail "scan chain $bit loops at [$flop getName]"
+        }
+        lappend flops $flop
+        set net [[$flop findITerm $kit(scan_output)] getNet]
+    }
+    if {[llength $flops] == 0} {
+        fail "scan chain $bit reaches no flop"
+    }
+    return $flops
+}
+
+if {[info exists scan_chain_ports]} {
+    set chain_lines {}
+    dict for {clock bits} $scan_chain_ports {
+        foreach bit $bits {
+            set flops [chain_flops $bit]
+            lappend chain_lines [list $bit [format $scan_report_line $bit [llength $flops] $clock \
+                [[lindex $flops 0] getName] [[lindex $flops end] getName]]]
+        }
+    }
+    set out [open $flow(reports)/scan_chains.rpt w]
+    foreach line [lsort -integer -index 0 $chain_lines] {
+        puts $out [lindex $line 1]
+    }
+    close $out
+}
 
 # parasitics and timing at every corner
 file mkdir $flow(results)/spef
@@ -394,6 +557,10 @@ lappend lines [format "%-22s %d" spares_used [llength $used_spares]]
 lappend lines [format "%-22s %d" nets_touched [dict size $touched_nets]]
 lappend lines [format "%-22s %d" nets_rerouted [llength $rerouted]]
 lappend lines [format "%-22s %d" neighbours_rerouted [llength $untouched]]
+lappend lines [format "%-22s %d" nets_held [llength $held]]
+dict for {class count} $moved_class {
+    lappend lines [format "%-22s %d" neighbours_$class $count]
+}
 lappend lines [format "%-22s %d" router_markers 0]
 lappend lines [format "%-22s %d" antenna_violations $antenna_violations]
 foreach line $timing {
@@ -429,8 +596,8 @@ dict for {id name} $touched_spares {
 foreach name [lsort [dict keys $touched_nets]] {
     puts $out "touched $name"
 }
-foreach name [lsort $untouched] {
-    puts $out "neighbour $name"
+foreach item [lsort -index 0 $untouched] {
+    puts $out "neighbour [lindex $item 0] [lindex $item 1]"
 }
 close $out
 puts [join $lines \n]
