@@ -28,16 +28,17 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sig
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
-# The router must keep every held clock, scan_en and test_mode net: with the
-# holds off, the same change must fail for a moved clock net.
+# Every held clock, scan_en and test_mode net must keep its wiring: a clock
+# wire removed after the route must fail the stage.
 TOP_HOLD_BAD ?= build/eco_metal/hold_bad
 .PHONY: eco-metal-hold-bad
 eco-metal-hold-bad: $(TOP_BUILD)/change.eco
 	@rm -rf $(TOP_HOLD_BAD) && mkdir -p $(TOP_HOLD_BAD)/reports
-	@if ECO_HOLD=0 $(call eco_metal,$(TOP_SESSION),$(TOP_BASE)/final.odb,$(TOP_BUILD)/change.eco,$(TOP_HOLD_BAD)) \
+	@if ECO_PLANT_ROUTE=tests/cases/moved_clock_wire.tcl \
+		$(call eco_metal,$(TOP_SESSION),$(TOP_BASE)/final.odb,$(TOP_BUILD)/change.eco,$(TOP_HOLD_BAD)) \
 		> $(TOP_HOLD_BAD)/eco_metal.log 2>&1; then \
-		echo "FAIL: the change routed without holds passed"; exit 1; fi
-	@grep -q "^ECO failed: the route moved [0-9]* held nets" $(TOP_HOLD_BAD)/eco_metal.log \
-		|| { echo "FAIL: the change without holds failed for another reason"; tail -5 $(TOP_HOLD_BAD)/eco_metal.log; exit 1; }
+		echo "FAIL: the change with a moved clock wire passed"; exit 1; fi
+	@grep -q "^ECO failed: the route moved 1 held nets, first clknet_leaf_49_fab_clk_root3804" $(TOP_HOLD_BAD)/eco_metal.log \
+		|| { echo "FAIL: the change with a moved clock wire failed for another reason"; tail -5 $(TOP_HOLD_BAD)/eco_metal.log; exit 1; }
 	@grep "^ECO failed" $(TOP_HOLD_BAD)/eco_metal.log
-	@echo "PASS: without holds the route moves a held net and the stage fails"
+	@echo "PASS: a moved clock wire fails the stage"

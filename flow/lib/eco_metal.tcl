@@ -420,6 +420,11 @@ foreach net $held {
 }
 compare_cells $cells_before "by the route"
 
+# The test of the held nets plants a moved clock wire here.
+if {[info exists ::env(ECO_PLANT_ROUTE)]} {
+    source $::env(ECO_PLANT_ROUTE)
+}
+
 # router checks
 set markers $flow(reports)/eco_metal.check.rpt
 drt::check_drc -output_file $markers
