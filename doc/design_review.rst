@@ -372,3 +372,80 @@ that reading, and each was settled by a run or a figure.
        tile and at the top with their variant sign-off runs: frozen, rtl,
        equiv, slack, clocks, electrical, drc and lvs passed at both levels
        on the bases that release 1.2 rebuilds byte for byte.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read once more after its sign-off. Four findings came from
+that reading. The first is a functional gap, fixed in release 1.3 as a
+metal-only change, and the other three concern the figures, the spares and
+the metal-only stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - test
+   * - R1.2-1
+     - A fall of ``fab_pgood`` holds the tiles in reset, and they lose their
+       configuration, but nothing in the register map records it. CTRL[1]
+       reads 1 afterwards, which firmware cannot tell from its own clamp,
+       and STATUS[3] and STATUS[2] are live, so a brownout between two polls
+       is gone by the next poll. Firmware closes the clamps and writes the
+       frames (step 6 of the release 1.2 sequence), and ``fab_pgood`` falls
+       for a few microseconds between two STATUS reads and returns. The
+       frames written before the fall are lost, the loader goes on with the
+       rest, and firmware then opens the clamps on a partly configured
+       fabric with no error.
+     - high
+     - A sticky configuration-lost bit, CTRL[2], set at every fab_clk edge
+       at which the tiles are held in reset and cleared by a write of 1 once
+       they are out of reset. Firmware clears it before writing the frames
+       and opens the clamps only if it still reads 0 (interface
+       specification, Power control). Made in release 1.3 as a metal-only
+       change with the top's spare cells (region plan, Release 1.3).
+     - The power_loss run of the top bench, brownout between two polls. It
+       fails on the RTL of release 1.2 and passes on release 1.3.
+   * - R1.2-2
+     - The README's table gave the tile's SLVT share as 19.4% in release
+       1.1 and 23.7% in release 1.2, both after the clock tree, while its
+       list of misses gave 23.1% and 24.8% at the end of the flow. No run
+       record held 24.8%.
+     - low
+     - One figure for each measuring point, each with the run it comes
+       from. The limit of 28% is held to the sign-off's figure on the final
+       layout.
+     - The sign-off's SLVT share of the tile on the final layout of each
+       release run.
+   * - R1.2-3
+     - Each spare group has one flop, so a change that needs a synchronizer
+       or a register field draws flops from several groups. The distance
+       to the nearest complete group, which the spare report gave, does not
+       measure such a change.
+     - medium
+     - The spare report gives, for any flop, the farthest distance to its
+       second and to its third nearest spare flop and, after a change, the
+       farthest distance to a complete group. The integration notes state
+       this capacity. The mix can change only in a release of the base
+       layers.
+     - Spare report of each level, and the integration notes (Metal-only
+       changes, Spare cells).
+   * - R1.2-4
+     - In the top rehearsal of release 1.2 the incremental route moved 11
+       neighbours, among them a gated clock's root (``clknet_0__11469_``)
+       and another fab_clk leaf.
+     - medium
+     - The metal-only stage makes every clock net, and every net of the
+       ``scan_en`` and ``test_mode`` trees, that the change does not connect
+       to special for the route. The router then takes their wires as fixed
+       shapes. The stage makes them signal nets again afterwards, fails if
+       any of them moved, and reports the rerouted neighbours by class
+       (clock, scan enable, test mode, signal).
+     - The top rehearsal on the release 1.2 base: its change held 1,128
+       such nets and moved 4 signal neighbours and no held net. With the
+       holds off, the same change fails because a clock net
+       (``clknet_leaf_1__11460_``) moved.

@@ -274,21 +274,41 @@ step firmware                          access                             then  
 5    release the fabric reset, keep    write 0x0000 = 0xFF02              the tiles stay in reset for 16        0x100D
      the clamps, enable the clocks                                        ``fab_clk`` cycles and are clocked
                                                                           8 more before they are ready
-6    load the kernel                   write 0x8000 + (bcast << 9) +      frames wait in the 16-entry buffer    [0] = 0
-                                       (tile << 6) + index = frame word,  until the tiles are ready, and the
-                                       0x0004 + k = THRESH k,             loader writes them in order
+6    poll STATUS until [2] = 1, then   read 0x0001, write 0x0000 = 0xFF06 the configuration-lost bit is clear   0x100D
+     clear the configuration-lost bit                                     and CTRL reads 0xFF02
+7    load the kernel                   write 0x8000 + (bcast << 9) +      the frames pass the 16-entry buffer,  [0] = 0
+                                       (tile << 6) + index = frame word,  and the loader writes them in order
+                                       0x0004 + k = THRESH k,
                                        0x0003 = JOIN
-7    poll STATUS until [0] = 1, then   read 0x0001, write 0x0000 = 0xFF00 the streams take words again          0x100D
-     release the clamps
+8    poll STATUS until [0] = 1, then   read 0x0001, read 0x0000           CTRL = 0xFF02: the frames are in      0x100D
+     read CTRL                                                            place. CTRL = 0xFF06: the tiles were
+                                                                          reset after step 6, go back to step 4
+9    release the clamps                write 0x0000 = 0xFF00              the streams take words again          0x100D
+10   read CTRL once more               read 0x0000                        CTRL = 0xFF00. CTRL = 0xFF06: power   0x100D
+                                                                          good fell between steps 8 and 9,
+                                                                          close the clamps, go back to step 4
 ==== ================================= ================================== ===================================== ========
 
+Firmware must clear CTRL[2] in each reload, before it writes the frames,
+and read it again before and after it opens the clamps. CTRL[2] is set at every
+``fab_clk`` edge at which the tiles are held in reset, so a 1 in step 8
+means that the tiles lost their configuration after step 6, even if
+``fab_pgood`` fell and returned between two STATUS polls. A write of 1
+while the tiles are still in reset, the 16-cycle release hold included,
+leaves the bit set, which is why step 6 waits for STATUS[2] = 1. The
+interface specification (Power control) gives the same sequence with the
+timing of the bit.
+
 Frames may also be written while the fabric is off, and they wait in the
-buffer. While the buffer is full, STATUS[1] is 1 and a frame write waits.
-If it still cannot be pushed after 64 ``reg_clk`` cycles, it is acknowledged
-without effect and sets ERROR[0] (0x0002, cleared by writing 1). The top
-bench drives this sequence on the RTL with the streams compared against the
+buffer, but a reset of the tiles after they are loaded and before step 6
+would then go unrecorded. While the buffer is full, STATUS[1] is 1 and a
+frame write waits. If it still cannot be pushed after 64 ``reg_clk``
+cycles, it is acknowledged without effect and sets ERROR[0] (0x0002,
+cleared by writing 1). The top bench drives the release 1.2 sequence,
+without steps 6 and 8, on the RTL with the streams compared against the
 model, and both seeds pass (record "Power-down and reload on the top
-bench").
+bench"). The configuration-lost cases of the verification plan cover the
+two new steps.
 
 Power good falling with the clamps open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,6 +325,7 @@ which comes at most one cycle after the fall:
 3                                   CTRL[1] is set and the clamps close (plus the register's clock
                                     to output and the clamp gate), ``stream_in{k}_ready`` is 0, the
                                     stream in units are emptied and the tiles are held in reset
+4                                   CTRL[2] is set (plus the register's clock to output)
 4 cycles (3.64 ns) after the fall   the latest point at which VDD_FAB may leave its range
 =================================== ===============================================================
 
@@ -312,10 +333,11 @@ The supply must therefore drop ``fab_pgood`` at least 4 ``fab_clk`` cycles
 before VDD_FAB leaves its range. CTRL[1] is set at every edge at which power
 good is low, over any CTRL write at the same edge, so firmware cannot
 release the clamps while power good is low. Afterwards CTRL reads the
-clamp bit set with the reset bit and the clock enables as firmware left
-them (0xFF02 after 0xFF00), STATUS shows [3] and [2] at 0, and CTRL[1]
-stays 1 after power good returns. Frames not yet loaded wait in the buffer.
-Firmware reloads from step 4.
+clamp bit and the configuration-lost bit set, with the reset bit and the
+clock enables as firmware left them (0xFF06 after 0xFF00), STATUS shows
+[3] and [2] at 0, and CTRL[1] and CTRL[2] stay 1 after power good
+returns. Frames not yet loaded wait in the buffer. Firmware reloads from
+step 4.
 
 Outputs while the fabric is off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +351,8 @@ output                     while VDD_FAB is off and the clamps hold
 ``stream_out{k}_data``     the head word while valid is 1, otherwise a known value to ignore
 ``bus_out[287:0]``         ``bus_in`` two ``bus_clk`` edges after it was sampled, as in func
 ``reg_ack``                every access completes within 80 ``reg_clk`` cycles
-``reg_rdata``              read data as in the address map, STATUS with [3] and [2] at 0
+``reg_rdata``              read data as in the address map, STATUS with [3] and [2] at 0, CTRL with
+                           [1] and [2] at 1
 ``scan_out[31:0]``         0, the clamped tile chains
 ``scan_out[39:32]``        the last flop of each of the top's own chains, known
 ========================== =====================================================================
@@ -405,7 +428,7 @@ file                           contents
 ``LEVEL_scan.csv``             each chain's pins, clock, scan enable, length, inversion, and first and
                                last flop
 ``LEVEL_scan_order.csv``       every flop of every chain in shift order
-``LEVEL_spares.csv``            every spare cell with its cell, lower left corner, orientation, group and
+``LEVEL_spares.csv``           every spare cell with its cell, lower left corner, orientation, group and
                                the tie net of each input
 ``fic_top.upf``                the two domains and their supply states, with no isolation and no level
                                shifting at the fabric's boundary
@@ -499,6 +522,20 @@ released.
 The rehearsals of both levels and their variant runs are in the records
 "Metal-only ECO rehearsal on the tile" and "Metal-only ECO rehearsal at the
 top".
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare group holds one flop, in the top's ten groups and in the tile's
+twelve alike. Release 1.3 took group g06 of the top, its flop and nine of
+its gates, for the configuration-lost bit, so g06 has no flop left. A
+change that needs a synchronizer or a register field therefore draws its
+flops from several groups, and its reach is set by the distance to the
+second or third nearest spare flop rather than to one complete group. The
+spare report of each level (``reports/spares.rpt``) gives the farthest
+distance from any flop to its second and to its third nearest spare flop,
+and to a complete group. ``LEVEL_spares.csv`` of the hand-off lists every
+spare with its place and group.
 
 Known limits
 ------------

@@ -37,7 +37,8 @@ reset alone    effect
                asserted, firmware's fabric-reset bit is set, every tile clock enable
                is cleared, every stream unit is emptied, and the frame buffer is
                emptied through its reset handshake. The tiles are reset and lose
-               their configuration. The register port and the bus keep running.
+               their configuration, which CTRL[2] records. The register port and
+               the bus keep running.
 ``reg_rst_n``  The register port is reset and an access in progress is abandoned
                without ``reg_ack``. The frame buffer is emptied through its reset
                handshake, so frames not yet loaded are dropped. The fab_clk control
@@ -88,7 +89,8 @@ Address map
 address         name     access contents
 =============== ======== ====== ===============================================================
 0x0000          CTRL     rw     [0] fabric reset (1 after ``fab_rst_n``), [1] clamp
-                                (1 after ``fab_rst_n``), [15:8] tile clock enables (0)
+                                (1 after ``fab_rst_n``), [2] configuration lost (rw1c, 1
+                                after ``fab_rst_n``), [15:8] tile clock enables (0)
 0x0001          STATUS   ro     [0] loader idle, [1] frame buffer full, [2] tiles ready
                                 (out of reset and past the release hold), [3] power good,
                                 [4] fab_clk domain in reset, [12:8] free frame buffer entries
@@ -99,6 +101,10 @@ address         name     access contents
 =============== ======== ====== ===============================================================
 
 Values in parentheses are those after the reset of the register's domain.
+A CTRL write loads [0], [1] and [15:8] from the write data. Bit 2 is
+write-1-to-clear within that register: a 1 clears it and a 0 leaves it as
+it is.
+
 CTRL, JOIN and THRESH are fab_clk registers. An access to them is carried
 to fab_clk by a request and acknowledge handshake and completes once the
 fab_clk side has taken the write or returned the read data, within 12
@@ -140,9 +146,9 @@ tile.
 Power control
 -------------
 
-``fic_power_ctrl`` holds the clamp register, the fabric-reset bit and the
-eight tile clock enables, all fab_clk registers set by firmware through
-CTRL. The tiles are in reset while any of these holds: the fab_clk domain
+``fic_power_ctrl`` holds the clamp register, the fabric-reset bit, the
+configuration-lost bit and the eight tile clock enables, all fab_clk
+registers that firmware writes through CTRL. The tiles are in reset while any of these holds: the fab_clk domain
 is in reset, CTRL[0] is 1, or power good is 0. When all three end, the
 tiles stay in reset for 16 more fab_clk cycles. Every tile clock is
 stopped while power good is 0. Otherwise a tile's clock runs while its
@@ -172,6 +178,27 @@ The supply must therefore drop ``fab_pgood`` at least 4 fab_clk cycles
 (3.64 ns) before VDD_FAB leaves that range. The fourth cycle covers the
 clock-to-output, the clamp gates and the synchronizer's sampling window.
 
+CTRL[2] records that the tiles have lost their configuration. It is a
+fab_clk register in power control, set at every fab_clk edge at which the
+tiles are held in reset, whatever the cause: the fab_clk domain reset,
+CTRL[0] = 1, power good at 0, or the 16 cycles of release hold after these
+end. Setting takes priority over a clear, so a write of 1 while the tiles
+are still in reset, the release hold included, leaves it at 1. Counting
+edges as above, a fall of power good asserts the tile reset at edge 3,
+together with the clamp register, and sets CTRL[2] at edge 4. That is at
+most 4 fab_clk cycles (3.64 ns) after the fall, plus the register's
+clock-to-output. A CTRL write that sets [0] sets CTRL[2] two fab_clk edges
+after the edge that takes the write. A fall of ``fab_pgood`` that no
+fab_clk edge samples resets no tile and leaves CTRL[2] as it was.
+
+CTRL[2] is read through the control bridge like the other CTRL bits. A
+read returns its value at the fab_clk edge that takes the read request,
+with no synchronizer of its own, and the CTRL access still completes within
+12 ``reg_clk`` cycles. With the tiles out of reset, a write of 1 clears the
+bit at the fab_clk edge that takes the write. The write completes on the
+register port after that edge, so a read issued after the write has
+completed returns the cleared value.
+
 A fall of ``fab_pgood`` while the clamps are open leaves the always-on
 side as follows:
 
@@ -183,6 +210,7 @@ clamps                    closed from edge 3, so every clamped tile output reads
 ``stream_out{k}_*``       words already in a stream out unit stay deliverable
 STATUS[3], STATUS[2]      0 (power good, tiles ready), after the reg_clk synchronizers
 CTRL[1]                   1, and it stays 1 after power good returns
+CTRL[2]                   1, set from edge 4, and it stays 1 until firmware clears it
 ========================= ==========================================================
 
 From edge 3 the tiles are held in reset and lose their configuration, and
@@ -199,9 +227,23 @@ The power-down and reload sequence for firmware:
 4. To reload: wait for ``fab_pgood`` = 1 (STATUS[3]).
 5. Write CTRL with [0] = 0, [1] = 1 and the clock enables of the tiles
    in use.
-6. Wait for STATUS[2] = 1, then write the frames, or write them at once:
-   they wait in the buffer until the tiles are ready.
-7. Wait for STATUS[0] = 1, then write CTRL[1] = 0 to release the clamps.
+6. Wait for STATUS[2] = 1, then write CTRL with [2] = 1 to clear the
+   configuration-lost bit, keeping [0] = 0, [1] = 1 and the clock enables.
+7. Write the frames.
+8. Wait for STATUS[0] = 1, then read CTRL. If [2] = 1, the tiles were
+   reset after the clear and the frames are lost, so go back to step 4.
+9. With CTRL[2] = 0, write CTRL[1] = 0 to release the clamps.
+10. Read CTRL once more. If [2] = 1, power good fell between steps 8 and
+    9 and the clamps opened on tiles that were reset, so close the clamps
+    and go back to step 4.
+
+The clear comes before the frames so that a reset of the tiles while the
+frames are written is still visible in step 8. Frames written earlier
+would still wait in the buffer until the tiles are ready, but a reset
+between their loading and the clear would then go unrecorded. The clear
+waits for STATUS[2] because a write of 1 during the release hold is
+ignored. The tiles are still in reset then and will hold no frame until
+the hold ends, so the bit must stay 1 through it.
 
 Edge streams
 ------------

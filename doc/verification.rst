@@ -88,6 +88,33 @@ power_loss         ``fab_pgood`` falls with the clamps open in mid-traffic. From
 
 The bus is checked cycle by cycle in every run that drives it.
 
+Release 1.3 adds the configuration-lost bit CTRL[2]. The top bench checks
+it in the cases below on the RTL of release 1.3, and the same cases run in
+gate simulation on the final netlist after the metal change. They cover
+R1.2-1 of the design review.
+
+====================== ============================================================
+case                   what it shows
+====================== ============================================================
+reset value            CTRL[2] reads 1 after ``fab_rst_n``.
+set by power good      A fall of ``fab_pgood`` sets CTRL[2].
+set by fabric reset    A CTRL write with [0] = 1 sets CTRL[2].
+clear                  A write of 1 clears CTRL[2] only once the tiles are out of
+                       reset. A write of 1 during the reset or the release hold
+                       leaves it set, and a write of 0 leaves it set.
+second fall            A second fall of ``fab_pgood`` after a clear sets CTRL[2]
+                       again.
+full sequence          The power-down and reload sequence of the interface
+                       specification ends with CTRL[2] = 0.
+register traffic       Under random register traffic CTRL[2] stays equal to the
+                       model's.
+brownout between polls The power_loss run of the top bench, brownout between two
+                       polls. ``fab_pgood`` falls for a few microseconds between
+                       two STATUS reads while the frames are written, and CTRL[2]
+                       reads 1 before the clamps would open. The case must fail on the
+                       RTL of release 1.2, which is its bad input.
+====================== ============================================================
+
 The bench cannot reach inside the design, so after a fall of ``fab_pgood``
 the tiles' outputs stay as their RTL drives them. The power_loss run
 therefore shows the clamp timing and what firmware sees, and the power-off
@@ -174,6 +201,8 @@ no word lost or taken twice under back-pressure                 streams runs, jo
 bus through two stages, one word a cycle                        every run, workload run, sign-off goals
 clamps hold valid and ready low, configuration reloaded         power runs, power-off simulation
 clamps closed within 3 fab_clk cycles of a fall of power good   power_loss run, power-off simulation
+configuration loss held in CTRL[2] until firmware clears it     configuration-lost cases of the top bench, on
+                                                                the RTL and the netlist after the metal change
 each reset alone, in mid-traffic, first access after it         resets run
 minimum reset length, alone and together, random start          reset_sweep runs, four-state reset check
 isolation on the final netlist                                  isolation check
