@@ -408,7 +408,8 @@ the metal-only stage.
        and opens the clamps only if it still reads 0 (interface
        specification, Power control). Made in release 1.3 as a metal-only
        change with the top's spare cells (region plan, Release 1.3).
-     - The power_loss run of the top bench, brownout between two polls. It
+     - The power run of the top bench (test=power,seed=1), its step
+       ``power_brownout``, a brownout between two polls. It
        fails on the RTL of release 1.2 and passes on release 1.3.
    * - R1.2-2
      - The README's table gave the tile's SLVT share as 19.4% in release

@@ -108,8 +108,8 @@ full sequence          The power-down and reload sequence of the interface
                        specification ends with CTRL[2] = 0.
 register traffic       Under random register traffic CTRL[2] stays equal to the
                        model's.
-brownout between polls The power_loss run of the top bench, brownout between two
-                       polls. ``fab_pgood`` falls for a few microseconds between
+brownout between polls The power run of the top bench, its brownout between two
+                       polls (``power_brownout``). ``fab_pgood`` falls for a few microseconds between
                        two STATUS reads while the frames are written, and CTRL[2]
                        reads 1 before the clamps would open. The case must fail on the
                        RTL of release 1.2, which is its bad input.
