@@ -139,7 +139,8 @@ $(TOP_BUILD)/final.gds $(TOP_BASE)/final.gds: %/final.gds: %/final.def %/final.o
 
 # the whole sign-off of the top, after the tile's; TOP_SIGNOFF_FLAGS=--record keeps its figures
 TOP_SIGNOFF_FLAGS ?=
-top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds top-bumps-check
+# The top's sign-off reads the released RTL's synthesis and the base's final DEF beside the layout.
+top-signoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/synth.v $(TOP_BASE)/final.checked top-bumps-check
 	$(signoff_locked) run -j $(SIGNOFF_THREADS) signoff/fic_top.toml $(TOP_SIGNOFF_FLAGS) --out build/signoff/fic_top
 
 # spare cells of the routed top
