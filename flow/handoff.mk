@@ -145,7 +145,7 @@ $(HANDOFF)/fic_top/fic_top_bumps.csv: $(HANDOFF_BASE_fic_top)/bumps.csv $(HANDOF
 # layers whose shapes differ from the base's GDS, which are the masks to order
 HANDOFF_FILES += $(addprefix $(HANDOFF)/fic_top/change/,change.eco rtl.patch masks.txt)
 
-$(HANDOFF)/fic_top/change/change.eco: $(TOP_CHANGE_FILE)
+$(HANDOFF)/fic_top/change/change.eco: $(TOP_CHANGE)/change.eco
 	$(call handoff_copy,$<,$@)
 
 $(HANDOFF)/fic_top/change/rtl.patch: $(TOP_CHANGE)/rtl.patch
