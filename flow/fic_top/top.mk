@@ -85,7 +85,7 @@ top-early: $(TOP_BASE)/3_3_place.odb
 .PHONY: top-route top-finish top-reports top-gds top-signoff top-ir top-bumps-check top-picture
 top-route:   $(TOP_BASE)/5_2_route.odb
 top-finish:  $(TOP_BUILD)/final.odb
-top-gds:     $(TOP_BUILD)/final.gds
+top-gds:     $(TOP_BUILD)/final.gds $(TOP_BASE)/final.gds
 
 $(eval $(call top_stage,5_1_grt,4_cts.odb,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/links.tcl flow/lib/prune_buffers.tcl flow/lib/report.tcl tools/hooks/route_settings.tcl tools/hooks/trial.tcl))
 $(eval $(call top_stage,5_2_route,5_1_grt.odb,$(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/links.tcl flow/lib/report.tcl))
