@@ -537,6 +537,21 @@ distance from any flop to its second and to its third nearest spare flop,
 and to a complete group. ``LEVEL_spares.csv`` of the hand-off lists every
 spare with its place and group.
 
+================================== ============ ============
+farthest distance from any flop    tile         top (1.3)
+================================== ============ ============
+to a complete group                11.9 um      45.6 um
+to its second nearest spare flop   22.4 um      84.8 um
+to its third nearest spare flop    28.0 um      126.0 um
+================================== ============ ============
+
+So the tile can take a change of three flops anywhere, while at the top a
+two-flop change reaches every flop within 85 um and a three-flop change
+within 126 um. Since g06 was used, the top's farthest flop from a complete
+group is 45.6 um away, beyond the 40 um for which the groups were placed.
+The mix of groups can change only in a release that changes the base
+layers.
+
 Known limits
 ------------
 

@@ -53,3 +53,7 @@ release_signoff,2026-12-24,61455a7,fic_top,signoff,39.9,0.0,10.3,0,0,2458.0,1226
 top_tree_hold_margin_4,2026-12-24,f4fba2f-dirty,fic_top,eco,37.9,0.0,10.7,,0,,,trial on the build of 61455a7: tree-stage hold margin 4 ps for the top; 2803 repair buffers; ECO hold in two rounds (213 and 45 cells)
 top_tree_hold_margin_0,2026-12-24,f4fba2f-dirty,fic_top,eco,37.2,0.0,10.1,,0,,,trial on the build of 61455a7: tree-stage hold margin 0 ps for the top; 2843 repair buffers; ECO hold in two rounds (238 and 49 cells)
 top_tree_hold_none,2026-12-24,f4fba2f-dirty,fic_top,eco,43.7,0.0,9.0,,0,,,trial on the build of 61455a7: no tree-stage hold repair for the top; 3100 repair buffers; 1137 hold buffers at global route
+top_change_holds_rehearsal,2026-12-24,05462bd-dirty,fic_top,eco_metal,40.6,0.0,11.4,,0,,,rehearsal change file of 1.2 on the 1.2 base with clock scan_en and test_mode nets held: 1128 held; 4 signal neighbours rerouted; no held net moved
+top_change_no_holds_rehearsal,2026-12-24,05462bd-dirty,fic_top,eco_metal,,,,,,,,same change without holds: the stage failed since the router moved clknet_leaf_1__11460_
+release_signoff,2026-12-24,448b05c,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.3: tile of release 1.2 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS; signoff run --release SIGNOFF PASS
+release_signoff,2026-12-24,448b05c,fic_top,signoff,39.8,0.0,10.3,0,0,2458.0,12262,release 1.3: metal-only change of the 1.2 base (md5 d4047a27d211) to md5 a27609314269; frozen 1 added 1 removed 0 resized 0 moved 24 nets rerouted; 10 spares of g06; clock_skew 24.6 ps; make signoff top run failed gatesim size equiv for a missing synth.v; signoff run --release verdict in runs/release_signoff.rst

@@ -24,11 +24,11 @@ fic_top,core_area_um2,49588.3
 fic_top,die_area_um2,49759.3
 fic_top,excepted_endpoints,789
 fic_top,exceptions,21
-fic_top,hold_slack_ns,0.010279
+fic_top,hold_slack_ns,0.01027
 fic_top,max_delays_ns,5.909
 fic_top,period_ns,0.909
-fic_top,power_mw,95.8757
-fic_top,setup_slack_ns,0.039869
-fic_top,synth_cells,8627
-fic_top,timed_endpoints,45167
-fic_top,wire_length_um,258889
+fic_top,power_mw,95.8788
+fic_top,setup_slack_ns,0.039836
+fic_top,synth_cells,8638
+fic_top,timed_endpoints,45173
+fic_top,wire_length_um,259022

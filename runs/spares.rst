@@ -177,3 +177,36 @@ repair to later stages, where it costs more. The margin stays at 8 ps, and
 the figures of the flow's own timing on the final extraction are those
 of the ECO stage's report.
 
+
+Capacity after the change of release 1.3
+----------------------------------------
+
+Each group has one spare flop, so a change that needs a synchronizer or a
+register field draws flops from several groups. The spare report now gives
+how far the second and third nearest spare flops lie from any flop, and,
+once a change has taken spares, how far the nearest complete group lies.
+The figures below are from ``make spare-report-tile`` and
+``make spare-report-top`` in the release run of 448b05c (the top with the
+change's record), and the base column is the same report on release
+1.2's top, run without a record:
+
+======================================== =============== =============== ===============
+figure                                   tile            top, base       top, 1.3
+======================================== =============== =============== ===============
+spare flops                              12              10              9
+spares used by a change                  0               0               10
+farthest flop to a group                 11.88 um        30.03 um        30.03 um
+farthest flop to a complete group        11.88 um        30.03 um        45.64 um
+farthest flop to its 2nd spare flop      22.40 um        79.46 um        84.79 um
+farthest flop to its 3rd spare flop      28.04 um        125.95 um       125.95 um
+======================================== =============== =============== ===============
+
+At the top a two-flop change (a synchronizer, say) can reach any flop
+within 85 um, and a three-flop field within 126 um, which is more than a
+third of the die's width. Group g06 is incomplete after release 1.3, and
+the flop farthest from a complete group is
+``u_power_ctrl.hold_count[4]`` at 45.64 um from g05, over the 40 um for
+which the groups were placed. The report holds the 40 um reach to groups
+that are complete or used by a change, since g06 still holds an XOR2, an
+XNOR2 and its ties. Only a base-layer release can add spares or change the
+mix; a metal-only release cannot.
