@@ -145,3 +145,11 @@ reason = "status levels for the register port, read after synchronization"
 [[mutants.keep]]
 module = "fic_tile"
 reason = "the tile is a hardened block whose own bench answers its mutants at its level"
+
+# A CTRL write of 1 to bit 2 that wins over the set of the configuration-lost
+# flag at the fab_clk edge where the tile reset ends (design review R1.3-3).
+# The register test sweeps such a clear across that edge, and the flag's
+# checker in the bench asserts the flag at every edge of the tile reset.
+[[fault]]
+patch = "tests/faults/config_lost_clear_at_release.patch"
+fails = "bench"
