@@ -450,3 +450,66 @@ the metal-only stage.
        such nets and moved 4 signal neighbours and no held net. With the
        holds off, the same change fails because a clock net
        (``clknet_leaf_1__11460_``) moved.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was read once more after its release run. Three findings came
+from that reading. The first concerns the release itself, and the other two
+the bench. Release 1.3.1 answers all three with the same design as 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - test
+   * - R1.3-1
+     - The release commit does not build its own sign-off. On a clean
+       checkout of 448b05c with the lock beside it, ``make signoff`` failed
+       the top's gatesim, size and equiv checks, because no earlier step
+       built the synthesized netlist of the released RTL. ``make handoff``
+       needed a patched rule and a base GDS made by hand, and the top's
+       ``synth_cells`` row of the sign-off record was typed in from an
+       earlier run.
+     - high
+     - Release 1.3.1 is made from a commit that holds the three fixes (the
+       top's sign-off builds the synthesis and the base check first, the
+       hand-off copies the change file from the top's change folder, and
+       the top's GDS target also writes the base's GDS). Its release run is
+       ``scripts/release_run.sh`` on a clean checkout, with no step by hand,
+       and every row of the sign-off record is written by that run.
+     - The release run of 1.3.1 (``runs/release_signoff.rst``): ``make
+       signoff``, ``signoff run --release`` of both levels, ``make handoff``
+       and ``make handoff-sdc-check``.
+   * - R1.3-2
+     - Step 10 of the power-down and reload sequence (read CTRL once more
+       after the clamps open) was not in the release bench. The bench
+       checked CTRL[2] only before the clamps open (step 8).
+     - medium
+     - The power run checks CTRL[2] = 0 after the clamps open, at the end
+       of the brownout reload and of the whole sequence. The reload after
+       the brownout follows steps 4 and 5 of the sequence before the
+       frames.
+     - The power run of the top bench (test=power,seed=1), on the RTL and in
+       the gate simulation of the final netlist.
+   * - R1.3-3
+     - A copy of ``fic_power_ctrl`` in which a CTRL write of 1 to bit 2 wins
+       over the set at the fab_clk edge where the tile reset ends passed
+       every run of the bench. No run took such a write at that edge.
+     - medium
+     - The design is unchanged. The register run sweeps a write of 1 to
+       CTRL[2] across the end of the release hold after power good returns,
+       until writes have been taken at the last edge of the hold, one edge
+       before it and one edge after it. It finds the edges at the pins
+       (power good, and stream_in ready, since the write also opens the
+       clamps), with the model's take of the write for the edges that the
+       pins cannot show. CTRL[2] must read 1 after the first two and 0
+       after the third.
+     - The register run of the top bench (test=registers,seed=1), and the
+       sign-off's faults check, which plants that copy
+       (``tests/faults/config_lost_clear_at_release.patch``) and must see
+       the bench fail.

@@ -113,7 +113,39 @@ brownout between polls The power run of the top bench, its brownout between two
                        two STATUS reads while the frames are written, and CTRL[2]
                        reads 1 before the clamps would open. The case must fail on the
                        RTL of release 1.2, which is its bad input.
+after the clamps open  Release 1.3.1 (R1.3-2): the power run reads CTRL[2] once
+                       more after the clamps open (step 10 of the sequence), at
+                       the end of the brownout reload and of the whole sequence,
+                       and it must read 0. The reload after the brownout waits
+                       for power good and writes CTRL as steps 4 and 5 say.
+clear at the last edge Release 1.3.1 (R1.3-3): the register run sweeps a write of
+                       1 to CTRL[2] across the end of the release hold after
+                       power good returns, until writes have been taken at the
+                       last edge of the hold (L), at L - 1 and at L + 1. CTRL[2]
+                       must read 1 after the first two and 0 after the third.
+                       Its bad input is the copy of power control in which the
+                       clear wins at L (``tests/faults/config_lost_clear_at_release.patch``),
+                       which the sign-off's faults check plants.
 ====================== ============================================================
+
+The sweep finds the edges at the pins. Power good rises half a cycle or
+more before edge P0, so the hold ends with L = P0 + 17 (two synchronizer
+edges and sixteen of hold). The write also opens the clamps, so every
+``stream_in`` ready rises after the later of L and the edge W that takes the
+write: a write taken after L shows W at the pins. For writes taken at L or
+before, which the pins cannot tell apart, W comes from the model's take of
+the same write and a fixed offset. The first step of each run, taken long
+after L, gives that offset (one edge in every seed tried), and every later
+step taken after L must agree with it, or the run fails.
+
+The model holds the tiles in reset one fab_clk edge longer after power good
+returns than the design and the interface specification do, and it takes a
+CTRL write one edge before the design applies it. Both shifts cancel for
+every pin the bench compares, and for CTRL[2] everywhere except a write of
+1 taken at L + 1 or L + 2, where the model still reads 1. The sweep holds
+the design's flag to the edges above and takes the model's reading there
+as it comes. The model is left as it is, since the bench changes only by
+additions in release 1.3.1; this is a listed weakness of the model.
 
 The bench cannot reach inside the design, so after a fall of ``fab_pgood``
 the tiles' outputs stay as their RTL drives them. The power_loss run
