@@ -38,8 +38,10 @@ HANDOFF_SCAN_REPORT_fic_top = $(HANDOFF_FROM_fic_tile)/reports/scan_chains.rpt
 HANDOFF_SPARE_CHANGE_fic_tile = $(SPARE_TILE_CHANGE)
 HANDOFF_SPARE_CHANGE_fic_top  = $(SPARE_TOP_CHANGE)
 
-# Commit of the working tree, taken once a run
-handoff_commit_now = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain | head -1),-dirty)
+# Commit of the working tree, taken once a run. A release run writes the
+# sign-off record (runs/) and the pictures (doc/images) before the hand-off;
+# neither is read by any hand-off file, so they do not mark it dirty.
+handoff_commit_now = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- . ':(exclude)runs' ':(exclude)doc/images' | head -1),-dirty)
 HANDOFF_COMMIT = $(eval HANDOFF_COMMIT := $(handoff_commit_now))$(HANDOFF_COMMIT)
 
 # Each file leaves a record of the commit and the target that wrote it, for the manifest
