@@ -1,6 +1,123 @@
 Release sign-off run
 ====================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 was judged on a clean checkout of commit d5f9db8 whose parent
+folder holds the locked limits, with an empty build folder, by
+``scripts/release_run.sh`` under the machine's sign-off lock, at eight
+sign-off threads and four layout threads. No command, rule, file or figure
+was added by hand. The script's step log::
+
+    2026-12-25 01:35:31 commit d5f9db8a60951914fa013ba09fef2b7a9704d9bd
+    2026-12-25 01:35:31 make signoff
+    2026-12-25 03:00:29 make signoff exit 0
+    2026-12-25 03:00:29 signoff run --release fic_top
+    2026-12-25 03:00:29 make handoff handoff-sdc-check
+    2026-12-25 03:06:58 make handoff handoff-sdc-check exit 0
+    2026-12-25 03:06:58 make analyses top-picture tile-picture
+    2026-12-25 03:17:43 make analyses top-picture tile-picture exit 0
+    2026-12-25 03:37:25 signoff run --release fic_top exit 0: SIGNOFF PASS fic_top: 32 passed; not applicable: antenna, rebuilt
+    2026-12-25 04:00:21 signoff run --release fic_tile exit 0: SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    2026-12-25 04:00:21 release run exit 0
+
+``make signoff`` rebuilt the tile from the RTL to GDS and views, rebuilt
+the top's base from the RTL with the change's patch taken back out and
+checked it against release 1.2's final DEF, applied the metal-only change,
+ran the whole sign-off of each level with its figures recorded, and then
+the 23 own checks with their bad inputs::
+
+    === tile-gds passed in 171 s
+    === tile-views passed in 245 s
+    SIGNOFF PASS fic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    === tile-signoff passed in 1458 s
+    base build/fic_top_base/final.def matches flow/fic_top/change/base.md5
+    === top-gds passed in 572 s
+    === top-reports passed in 23 s
+    === top-views passed in 33 s
+    SIGNOFF PASS fic_top: 31 passed; not applicable: antenna, rebuilt, record
+    === top-signoff passed in 2327 s
+    30 passed, 0 failed
+
+The 30 are the seven build and sign-off targets and the 23 own checks. The
+top's sign-off built the synthesized netlist of the released RTL itself
+(R1.3-1), and its gatesim, size and equiv checks passed on it. Its frozen
+check compared the changed layout with the base::
+
+    PASS  frozen       3 of 3 items passed
+    cells_added 1, cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 24
+
+and its faults check planted ``tests/faults/config_lost_clear_at_release.patch``
+(R1.3-3)::
+
+    PASS  faults       1 of 1 items passed
+    caught by bench:run/test=registers,seed=1: BENCH FAIL: 2 errors, after: BENCH ERROR 6245.730 ns dut:
+    CTRL[2] configuration lost reads 0 after a write of CTRL[2] = 1 taken at edge L+0 of the release hold, expected 1
+
+The records that both sign-offs wrote (``--record``: 18 figures of the
+tile, 15 of the top, the top's ``synth_cells`` among them) are the bytes of
+the committed ``runs/signoff.csv``, so the row that release 1.3's record
+had by hand is now written by a run, with the same value (8,638).
+
+The final DEFs are the tile of release 1.2 (md5 9fe7cf00eaec), the top's
+base, release 1.2's final DEF (md5 d4047a27d211), and the changed top of
+release 1.3 (md5 a27609314269): the design of 1.3, byte for byte.
+
+``signoff run --release`` then judged each level on the same build, with
+every group, the lock and the record compared (17 figures of the top and
+20 of the tile)::
+
+    signoff run -j 8 signoff/fic_top.toml --release
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS fic_top: 32 passed; not applicable: antenna, rebuilt
+    signoff run -j 8 signoff/fic_tile.toml --release
+    PASS  lock         2 of 2 items passed
+    PASS  gatesim      14 of 14 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release run took 37 min, drc the longest at 1,905 s, and the
+tile's 23 min. Its figures
+equal release 1.3's: setup +39.8 ps over all modes at SS (+42.5 ps func),
+hold +10.3 ps at FF, shift setup +359.9 ps, clock_skew_ns 24.6 ps, static
+drop 1.41%, 12,262 placed cells, 8,638 synthesis cells, 45,173 timed
+endpoints, 259,022 um of wire, 95.88 mW for the region; coverage 99.65% of
+lines and 99.29% of branches, mutants 96.7% (29 of 30) and 100% of the
+control mutants. The tile's figures equal release 1.2's: setup +23.0 ps,
+hold +8.7 ps, 15,312 placed cells, 11,711 synthesis cells.
+
+``make handoff`` wrote 37 files, each marked with d5f9db8 and none dirty,
+and ``make handoff-sdc-check`` passed with every slack equal under our
+constraints and the plain SDC::
+
+    fic_tile  func              8.6144          8.6144            9.0135         9.0135        0.0000
+    fic_top   func             40.6481         40.6481           11.3534        11.3534        0.0000
+    fic_top   shift           347.9291        347.9291           11.3534        11.3534        0.0000
+    handoff sdc check passed
+
+The mask comparison of the hand-off (``fic_top/change/masks.txt``) gives
+release 1.3's list::
+
+    differs: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+    verdict: PASS, 12 of 43 layers differ, all of them expected
+
+``make analyses`` ran its seven analyses and their bad inputs (8 passed, 0
+failed), and the pictures it remade are the bytes of the committed ones.
+
+The bench of d5f9db8 (128 lines added to ``tb/`` against 448b05c, none
+removed) passed its twelve runs on the RTL and in gate simulation of the
+synthesized and the final netlist, from four start states each. Its
+mutant draws are in ``runs/mutant_draws_1_3_1.rst``.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean checkout of d5f9db8
+(12 passed, 0 failed). The whole run took 2 h 25 min, from 01:35 to 04:00
+UTC on 2026-12-25.
+
 Release 1.3
 -----------
 

@@ -57,3 +57,5 @@ top_change_holds_rehearsal,2026-12-24,05462bd-dirty,fic_top,eco_metal,40.6,0.0,1
 top_change_no_holds_rehearsal,2026-12-24,05462bd-dirty,fic_top,eco_metal,,,,,,,,same change without holds: the stage failed since the router moved clknet_leaf_1__11460_
 release_signoff,2026-12-24,448b05c,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.3: tile of release 1.2 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS; signoff run --release SIGNOFF PASS
 release_signoff,2026-12-24,448b05c,fic_top,signoff,39.8,0.0,10.3,0,0,2458.0,12262,release 1.3: metal-only change of the 1.2 base (md5 d4047a27d211) to md5 a27609314269; frozen 1 added 1 removed 0 resized 0 moved 24 nets rerouted; 10 spares of g06; clock_skew 24.6 ps; make signoff top run failed gatesim size equiv for a missing synth.v; signoff run --release verdict in runs/release_signoff.rst
+release_signoff,2026-12-25,d5f9db8,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.3.1: tile of release 1.2 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS (27 passed); signoff run --release SIGNOFF PASS (28 passed)
+release_signoff,2026-12-25,d5f9db8,fic_top,signoff,39.8,0.0,10.3,0,0,2458.0,12262,release 1.3.1: the design of release 1.3 byte for byte (final.def md5 a27609314269 on the 1.2 base d4047a27d211); make signoff SIGNOFF PASS (31 passed) with frozen and the planted priority fault caught; signoff run --release SIGNOFF PASS (32 passed); hand-off 37 files
