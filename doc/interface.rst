@@ -82,6 +82,35 @@ fabric, the frame buffer or the resets of the other clock domains are in.
 The three clocks are free-running; the bound assumes that ``fab_clk``
 runs whenever ``reg_clk`` does.
 
+The port fixes each access's completion to the edge. We call the
+``reg_clk`` edge that first samples ``reg_req`` for an access edge 0.
+``reg_ack`` is 1 in the cycle after edge N, so the requester samples it
+at edge N + 1.
+
+=========================================== =========================================
+access                                      ``reg_ack`` after edge N
+=========================================== =========================================
+STATUS, ERROR, unnamed address, FRAME read  0
+FRAME write with room in the buffer         0 (pushed at edge 0)
+FRAME write that waits                      the first edge up to 64 at which it is
+                                            pushed, else 64 without effect and with
+                                            ERROR[0] set
+CTRL, JOIN, THRESH                          4
+CTRL, JOIN, THRESH while STATUS[4] is 1     1, a write without effect and with
+                                            ERROR[1] set, a read returning 0
+=========================================== =========================================
+
+STATUS[4] counts as a read at edge 1 would return it. The figure of 4
+for a bridged access holds for any ``fab_clk`` period
+below 1.33 ns, where three ``fab_clk`` edges fit in one ``reg_clk``
+cycle. The handshake itself works at any ``fab_clk`` period up to
+``reg_clk``'s. An access that the fab_clk side has not answered by
+edge 10, which cannot happen at such periods, is completed at edge 10
+as one during a reset is. A bridged access that a fab_clk reset meets
+after edge 1 is either completed as usual or given up at the first edge
+that sees STATUS[4] at 1, depending on the clock phases. Given up, a
+write sets ERROR[1] and a read returns 0.
+
 Address map
 -----------
 
@@ -108,7 +137,11 @@ it is.
 CTRL, JOIN and THRESH are fab_clk registers. An access to them is carried
 to fab_clk by a request and acknowledge handshake and completes once the
 fab_clk side has taken the write or returned the read data, within 12
-``reg_clk`` cycles. While the fab_clk domain is in reset (STATUS[4]) such
+``reg_clk`` cycles. The fab_clk side takes the access at the edge that
+raises its acknowledge. A read returns the registers' values before that
+edge, and a write is applied at the next one, the edge that applies the
+write. A request still high when the fab_clk domain leaves its reset is
+never taken. While the fab_clk domain is in reset (STATUS[4]) such
 a write is completed without effect and sets ERROR[1], and such a read
 returns 0. ``reg_rst_n`` alone never changes them.
 
@@ -128,9 +161,9 @@ ignored). Address bits 14:10 are ignored.
 
 A frame write is pushed into the 16-entry frame buffer and acknowledged
 when the buffer has room and both of its sides are out of reset. While the
-buffer is full the write waits. If it still cannot be pushed 64
-``reg_clk`` cycles after it was requested, it is acknowledged without
-effect and ERROR[0] is set. STATUS[12:8] gives the free entries as seen
+buffer is full the write waits. The port tries to push it at every edge
+up to edge 64, counted as in the table above. If none of them had room,
+it is acknowledged at edge 64 without effect and ERROR[0] is set. STATUS[12:8] gives the free entries as seen
 from the ``reg_clk`` side, which may lag the loader by three cycles.
 
 The loader pops the oldest frame when every tile that it targets is
@@ -150,7 +183,9 @@ Power control
 configuration-lost bit and the eight tile clock enables, all fab_clk
 registers that firmware writes through CTRL. The tiles are in reset while any of these holds: the fab_clk domain
 is in reset, CTRL[0] is 1, or power good is 0. When all three end, the
-tiles stay in reset for 16 more fab_clk cycles. Every tile clock is
+tiles stay in reset for 16 more fab_clk cycles. Counting the first edge
+at which none of them holds as edge 1, the tile reset is released at
+edge 16. Every tile clock is
 stopped while power good is 0. Otherwise a tile's clock runs while its
 enable is 1, while the tiles are in reset, and for 8 fab_clk cycles after
 the tile reset is released, so that the tile's own reset pipeline always
@@ -188,14 +223,14 @@ edges as above, a fall of power good asserts the tile reset at edge 3,
 together with the clamp register, and sets CTRL[2] at edge 4. That is at
 most 4 fab_clk cycles (3.64 ns) after the fall, plus the register's
 clock-to-output. A CTRL write that sets [0] sets CTRL[2] two fab_clk edges
-after the edge that takes the write. A fall of ``fab_pgood`` that no
+after the edge that applies the write. A fall of ``fab_pgood`` that no
 fab_clk edge samples resets no tile and leaves CTRL[2] as it was.
 
 CTRL[2] is read through the control bridge like the other CTRL bits. A
 read returns its value at the fab_clk edge that takes the read request,
 with no synchronizer of its own, and the CTRL access still completes within
 12 ``reg_clk`` cycles. With the tiles out of reset, a write of 1 clears the
-bit at the fab_clk edge that takes the write. The write completes on the
+bit at the fab_clk edge that applies the write. The write completes on the
 register port after that edge, so a read issued after the write has
 completed returns the cleared value.
 
