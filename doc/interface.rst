@@ -28,7 +28,10 @@ clock. Every register then has a synchronous reset. In test mode
 Each reset pin must stay low for at least 40 ns. That covers the
 synchronizer of the slowest clock (``reg_clk``), and the frame buffer's
 reset handshake between ``reg_clk`` and ``fab_clk``. A shorter pulse may
-be missed.
+be missed. A ``fab_rst_n`` pulse that a fab_clk edge samples low still
+resets the whole fab_clk domain, but STATUS[4] may not show it, and a
+bridged access that it meets is given up at edge 10 (see the register
+port below).
 
 ============== ======================================================================
 reset alone    effect
@@ -105,8 +108,8 @@ for a bridged access holds for any ``fab_clk`` period
 below 1.33 ns, where three ``fab_clk`` edges fit in one ``reg_clk``
 cycle. The handshake itself works at any ``fab_clk`` period up to
 ``reg_clk``'s. An access that the fab_clk side has not answered by
-edge 10, which cannot happen at such periods, is completed at edge 10
-as one during a reset is. A bridged access that a fab_clk reset meets
+edge 10 is completed at edge 10 as one during a reset is. At such periods
+that happens only after a ``fab_rst_n`` pulse shorter than 40 ns. A bridged access that a fab_clk reset meets
 after edge 1 is either completed as usual or given up at the first edge
 that sees STATUS[4] at 1, depending on the clock phases. Given up, a
 write sets ERROR[1] and a read returns 0.
@@ -141,12 +144,16 @@ fab_clk side has taken the write or returned the read data, within 12
 raises its acknowledge. A read returns the registers' values before that
 edge, and a write is applied at the next one, the edge that applies the
 write. A request still high when the fab_clk domain leaves its reset is
-never taken. While the fab_clk domain is in reset (STATUS[4]) such
+never taken. The domain's reset also clears the acknowledge, so an access
+taken just before a reset completes only if a ``reg_clk`` edge sampled the
+acknowledge before the reset cleared it, and is given up otherwise. While the fab_clk domain is in reset (STATUS[4]) such
 a write is completed without effect and sets ERROR[1], and such a read
 returns 0. ``reg_rst_n`` alone never changes them.
 
 STATUS bits from the fab_clk domain pass two-stage synchronizers and lag
-by up to three ``reg_clk`` cycles. A read of an address that this table
+by up to three ``reg_clk`` cycles. STATUS[4] leaves the fab_clk domain from
+a register that follows the domain's synchronized reset one fab_clk edge
+later. A read of an address that this table
 does not name, of a FRAME address, or of a bit that the table does not
 name returns 0, and a write there is ignored; every such access
 completes.
@@ -161,15 +168,23 @@ ignored). Address bits 14:10 are ignored.
 
 A frame write is pushed into the 16-entry frame buffer and acknowledged
 when the buffer has room and both of its sides are out of reset. While the
-buffer is full the write waits. The port tries to push it at every edge
+buffer is full, or its reset handshake between the two clocks runs, the
+write waits and the buffer reports itself full. A write still waiting
+when the handshake ends is pushed then and kept. The port tries to push it at every edge
 up to edge 64, counted as in the table above. If none of them had room,
 it is acknowledged at edge 64 without effect and ERROR[0] is set. STATUS[12:8] gives the free entries as seen
 from the ``reg_clk`` side, which may lag the loader by three cycles.
+STATUS[0] and STATUS[12:8] are sampled at the same ``reg_clk`` edge, and a
+read returns what was sampled two edges before the edge that takes it.
 
 The loader pops the oldest frame when every tile that it targets is
 ready: power good (``fab_pgood`` synchronized to fab_clk) is 1, the tile's
 clock enable is 1, and the tile is out of reset and past its release hold.
 Until then the frame waits in the buffer, and frames behind it wait too.
+The loader pops one frame in every fab_clk cycle while the head frame's
+targets are ready. Counting edges as for the release hold below, the
+tiles count as ready after edge 24, and the first pop is at edge 25. No frame is
+popped at the first fab_clk edge at which the domain's reset is asserted.
 A popped frame is written to the tile's config port (``cfg_we`` of every
 target, ``cfg_addr`` = index, ``cfg_data`` = data) two fab_clk cycles
 after the pop. Frames reach the tiles in the order that they were written.
@@ -329,6 +344,12 @@ has more free entries than THRESH k. The outside sees the oldest word
 with ``stream_out{k}_valid`` = 1 while the unit is not empty; a word
 pushed into an empty unit is offered from the cycle after its push. Words
 already in the unit stay deliverable while the clamp is 1.
+
+While ``stream_out{k}_valid`` is 0, ``stream_out{k}_data`` is not a word
+of the stream, but its value is fixed. It reads 0 from the fab_clk
+domain reset until the first push. After the unit empties, it holds what
+the clamped word out track 0 of tile k carried at the edge where the
+last word was taken, so it reads 0 if the clamps were closed then.
 
 A stream runs at one word a cycle when the kernel's round trip is at most
 14 cycles, with THRESH k set to that round trip. The round trip counts the

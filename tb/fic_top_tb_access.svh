@@ -97,3 +97,61 @@
     wait_status(FAB_RESET, 32'd0, 10, "fab_clk domain out of reset after the waiting frames");
     read_expect(STATUS, status_word(16, LOADER_IDLE | POWER_GOOD), "STATUS after the waiting frames");
   endtask
+
+  // A fab_clk reset of the minimum length asserted while a bridged access is
+  // in flight, swept across the take of the request. The access completes
+  // if reg_clk sampled the acknowledge before the reset cleared it, and is
+  // given up otherwise, so the design must end each one at the model's edge
+  // with the model's read data and ERROR[1]. The model's take tells which
+  // trials fell between the take and the acknowledge's crossing.
+  bit model_took;
+
+  always @(posedge fab_clk)
+    if (model.ctl_take)
+      model_took = 1'b1;
+
+  task automatic bridge_reset_after_take();
+    logic [31:0] got [2];
+    logic [31:0] error [2];
+    int          given_up_after_take [2];
+    given_up_after_take = '{0, 0};
+    for (int trial = 0; trial < 16; trial++) begin
+      bit      write;
+      realtime offset;
+      write  = trial % 2;
+      offset = 0.2 * trial;
+      wait_status(FAB_RESET, 32'd0, 10, "fab_clk domain out of reset before a reset at the take");
+      model_took = 1'b0;
+      fork
+        access2(write, write ? JOIN : THRESH, 32'(random_range(1, 15)), got[0], got[1]);
+        begin
+          wait (dut_req);
+          repeat (2) @(posedge reg_clk);
+          #(offset);
+          clamp_known = 1'b0;
+          fab_rst_n   = 1'b0;
+          #(RESET_MIN_NS);
+          fab_rst_n = 1'b1;
+        end
+      join
+      for (int side = 0; side < 2; side++)
+        reset_shadow(side);
+      access2(1'b0, ERROR, 32'd0, error[0], error[1]);
+      if (!write && got[0] !== got[1])
+        fail($sformatf("read of THRESH0 with fab_rst_n falling %0.1f ns after the request rose returned %h, the model's %h",
+                       offset, got[0], got[1]));
+      if (error[0] !== error[1])
+        fail($sformatf("%s with fab_rst_n falling %0.1f ns after the request rose left ERROR at %h, the model's %h",
+                       write ? "JOIN write" : "THRESH0 read", offset, error[0], error[1]));
+      if (model_took && (write ? error[1][1] : got[1] == 32'd0))
+        given_up_after_take[write]++;
+      write2(ERROR, 32'h3);
+      for (int side = 0; side < 2; side++)
+        error_expect[side] = '0;
+    end
+    $display("%0.1f ns: resets at the take gave up %0d reads and %0d writes that had been taken",
+             $realtime, given_up_after_take[0], given_up_after_take[1]);
+    if (given_up_after_take[0] == 0 || given_up_after_take[1] == 0)
+      fail("no read and write were given up between the take and the acknowledge's crossing");
+    wait_status(FAB_RESET, 32'd0, 10, "fab_clk domain out of reset after the resets at the take");
+  endtask
