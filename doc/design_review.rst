@@ -513,3 +513,51 @@ the bench. Release 1.3.1 answers all three with the same design as 1.3.
        sign-off's faults check, which plants that copy
        (``tests/faults/config_lost_clear_at_release.patch``) and must see
        the bench fail.
+   * - R1.3.1-1
+     - Ten further mutant draws of the top (seeds 2 to 11) against the bench
+       of release 1.3.1 left 48 survivors, and draws 10 and 11 caught only
+       25 and 23 of 30, under the bar of 26. The control bridge's
+       four-phase handshake (idle, done, ack, armed) survived in draws 2,
+       3, 4, 9 and 11, because at the nominal fab_clk period its margins
+       never show.
+     - low
+     - The design is unchanged. Tests were added for the survivors that a
+       legal stimulus can show: back-to-back bridged accesses at a slow
+       fab_clk, resets in flight and at the take, address aliases, the
+       frame buffer's reset handshake, the loader at the release, the
+       stream units at rest, and a north-edge loopback. The survivors that
+       stay are listed, each with its reason, in the record of the bench
+       closure.
+     - Every run of the top bench, the sign-off's mutants check of draws 2
+       to 16 and of the default draw, and the tile's draws 2 to 6.
+   * - R1.3.1-2
+     - The reference model held the tiles in reset one fab_clk edge longer
+       after the reset request ended than the design and the interface
+       specification, and applied a CTRL write one edge before the design.
+       A CTRL[2] clear taken one or two edges after the hold read 1 in the
+       model and 0 in the design, so the register run compared only the
+       design's flag there.
+     - low
+     - The model follows the interface specification's edges: the release
+       at the sixteenth edge, a bridged write applied at the edge after its
+       take, the frame give-up at edge 64, a bridged access during a
+       fab_clk reset answered at edge 1, the bridge's armed request and
+       acknowledge reset, and STATUS[4] one edge behind the domain's reset.
+       The clear sweep holds the model's flag to the design's at every
+       step.
+     - The register run (test=registers,seed=1); with the model of release
+       1.3.1 it fails at edge L + 1.
+   * - R1.3.1-3
+     - The bench held register accesses only to the 80-cycle bound and the
+       12-cycle bridge figure, and the interface specification gave no
+       completion edge. Mutants of the register port's wait counter and of
+       the frame give-up survived.
+     - low
+     - The interface specification gives each access's completion edge,
+       counted from the ``reg_clk`` edge that takes the request (Register
+       port), and the edges that take and apply a bridged write. Every
+       access that the design and the model make side by side must
+       complete at the same edge, and a frame write is swept across the
+       give-up edge. The design matches every figure that the
+       specification stated before.
+     - Every run of the top bench; the frames run for the give-up edge.

@@ -138,14 +138,67 @@ the same write and a fixed offset. The first step of each run, taken long
 after L, gives that offset (one edge in every seed tried), and every later
 step taken after L must agree with it, or the run fails.
 
-The model holds the tiles in reset one fab_clk edge longer after power good
-returns than the design and the interface specification do, and it takes a
-CTRL write one edge before the design applies it. Both shifts cancel for
-every pin the bench compares, and for CTRL[2] everywhere except a write of
-1 taken at L + 1 or L + 2, where the model still reads 1. The sweep holds
-the design's flag to the edges above and takes the model's reading there
-as it comes. The model is left as it is, since the bench changes only by
-additions in release 1.3.1; this is a listed weakness of the model.
+The model follows the interface specification's edges since the bench
+closure after release 1.3.1 (R1.3.1-2): it releases the tiles at the
+sixteenth edge of the hold, and its handshake takes a CTRL write one edge
+before it is applied, as the design's does. The sweep holds the design's
+flag to the edges above, and the model's flag to the design's at every
+step. The offset between the model's take and the design's application
+must be exactly one edge.
+
+After release 1.3.1 the bench was closed against further mutant draws of
+the sign-off (design review R1.3.1-1 to R1.3.1-3). The design is that of
+release 1.3.1, and the cases below were added to the existing runs.
+
+========================= ============== ==================================================
+case                      run            what it shows
+========================= ============== ==================================================
+completion edges          every run      Each access that the design and the model make
+                                         side by side completes at the same ``reg_clk``
+                                         edge, while fab_clk runs at its period. A
+                                         rejected frame completes at edge 64 exactly.
+frame give-up edge        frames         ``fab_rst_n`` is released so that a waiting
+                                         frame finds room at edge 63, 64 or 65. Room at
+                                         63 or 64 pushes it without ERROR[0]; room at 65
+                                         is too late, and it is given up at edge 64
+                                         with ERROR[0].
+clear sweep on the model  registers      The clear sweep at the end of the release hold
+                                         holds the model's CTRL[2] to the design's.
+slow fab_clk              registers      With fab_clk at 3.7 ns, back-to-back writes and
+                                         read-backs of THRESH, JOIN and CTRL, each value
+                                         different from the last.
+port reset in flight      registers      ``reg_rst_n`` right after a THRESH0 write is
+                                         raised. The write may land, but no other
+                                         register may change.
+short fab_rst_n pulses    registers      A one-cycle pulse at the take of a JOIN write
+                                         and one edge before the take of a JOIN read.
+                                         The design alone is checked, against the rules
+                                         for a given-up access.
+reset at the take         power_loss     A 40 ns ``fab_rst_n`` swept in 0.2 ns steps
+                                         across the take of a THRESH0 read and a JOIN
+                                         write, with data, ERROR and completion edge
+                                         compared with the model.
+address aliases           registers,     Each address bit from 3 to 14 set alone on each
+                          resets         named offset reads 0 and ignores a write, with
+                                         CTRL and ERROR non-zero.
+frame write at port reset resets         A frame write raised just before the port's
+                                         reset never reaches a tile.
+reset at the first pop    power          ``fab_rst_n`` at the edge of the loader's first
+                                         pop after power good, with a write waiting.
+loader busy at release    power          A STATUS read within the two edges after the
+                                         last of sixteen pops finds the buffer empty
+                                         and the loader busy.
+stream_out data at rest   streams,       ``stream_out`` data reads 0 after the fab_clk
+                          resets         reset, and holds the specified value while
+                                         valid is 0, with the clamps open and closed.
+stall and release         streams        Four streams stalled until full and released
+                                         together take equal numbers of words.
+north loopback            links          Tile 0 sends a word out on N word track 2 and
+                                         reads it back through the edge loopback.
+========================= ============== ==================================================
+
+The mutants that no test answers are listed, with the reason for each, in
+the record of the bench closure.
 
 The bench cannot reach inside the design, so after a fall of ``fab_pgood``
 the tiles' outputs stay as their RTL drives them. The power_loss run

@@ -67,6 +67,9 @@
                          SIDE_NAME[side], taken[side] - 1, REJECT_CYCLES));
       end
 
+      if (error[0] != 32'd0)
+        check_idle_fields_kept(error);
+
       pushed_at = status[0][12:8] == 5'd15 ? taken[0] - 1 : REJECT_CYCLES + 1;
       if (push_delay < 0) begin
         push_delay = pushed_at - release_edge;
@@ -154,4 +157,45 @@
     if (given_up_after_take[0] == 0 || given_up_after_take[1] == 0)
       fail("no read and write were given up between the take and the acknowledge's crossing");
     wait_status(FAB_RESET, 32'd0, 10, "fab_clk domain out of reset after the resets at the take");
+  endtask
+
+  // Every north-row tile gated at once under traffic. Each stream's kernel
+  // passes its own north tile, and a gated tile holds its out registers, so
+  // no stream may give a word.
+  task automatic frames_north_tiles_gated();
+    fab_cycles(100);
+    write_control(CTRL, ctrl_word(8'hf0, 1'b0, 1'b0));
+    start_traffic(300, 20, 70, 1'b1);
+    fab_cycles(600);
+    for (int k = 0; k < 4; k++)
+      if (dut_streams.delivered[k] != 0 || model_streams.delivered[k] != 0)
+        fail($sformatf("stream %0d gave %0d and %0d words with every north-row tile gated", k,
+                       dut_streams.delivered[k], model_streams.delivered[k]));
+    close_epoch(1'b1);
+    producers(IDLE);
+  endtask
+
+  // While reg_req is low the fields are free, so a write of ones to ERROR
+  // presented there for several cycles must leave its flags as they are.
+  task automatic check_idle_fields_kept(input logic [31:0] expected [2]);
+    logic [31:0] got [2];
+    repeat (12) begin
+      @(posedge reg_clk);
+      #(1.0);
+      if (!dut_req) begin
+        dut_reg.we    = 1'b1;
+        dut_reg.addr  = ERROR;
+        dut_reg.wdata = 32'hffffffff;
+      end
+      if (!model_req) begin
+        model_reg.we    = 1'b1;
+        model_reg.addr  = ERROR;
+        model_reg.wdata = 32'hffffffff;
+      end
+    end
+    access2(1'b0, ERROR, 32'd0, got[0], got[1]);
+    for (int side = 0; side < 2; side++)
+      if (got[side] !== expected[side])
+        fail($sformatf("%s: ERROR reads %h after a write to it was presented without reg_req, expected %h",
+                       SIDE_NAME[side], got[side], expected[side]));
   endtask
