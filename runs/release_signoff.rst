@@ -1,6 +1,31 @@
 Release sign-off run
 ====================
 
+Bench closure on release 1.3.1
+------------------------------
+
+Commit 4b99ddb holds the design of release 1.3.1 and the bench of its
+closure (``runs/bench_closure_1_3_1.rst``). It was judged on a clean
+checkout with the locked limits in its parent folder and an empty build
+folder, by ``scripts/release_run.sh`` under the machine's sign-off lock, at
+eight sign-off threads and four layout threads, with no step by hand::
+
+    2026-12-25 06:41:54 commit 4b99ddb63c6ac56c4395df0bcf80cd8b90c45d71
+    2026-12-25 07:51:23 make signoff exit 0
+    2026-12-25 07:57:26 make handoff handoff-sdc-check exit 0
+    2026-12-25 08:05:05 make analyses top-picture tile-picture exit 0
+    2026-12-25 08:17:49 signoff run --release fic_top exit 0: SIGNOFF PASS fic_top: 32 passed; not applicable: antenna, rebuilt
+    2026-12-25 08:33:37 signoff run --release fic_tile exit 0: SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    2026-12-25 08:33:37 release run exit 0
+
+``make signoff`` gave SIGNOFF PASS for the tile (27 passed) and the top
+(31 passed, frozen and faults included), and the own checks passed (30 of
+30 targets). The final DEFs have the md5 of release 1.3.1 (tile
+9fe7cf00eaec, top base d4047a27d211, top a27609314269), so every layout
+figure of the release 1.3.1 section below holds for this run too; the
+records it wrote into ``runs/signoff.csv`` and the pictures it remade are
+the committed bytes. The hand-off wrote 37 files, each marked 4b99ddb.
+
 Release 1.3.1
 -------------
 

@@ -59,3 +59,6 @@ release_signoff,2026-12-24,448b05c,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,1531
 release_signoff,2026-12-24,448b05c,fic_top,signoff,39.8,0.0,10.3,0,0,2458.0,12262,release 1.3: metal-only change of the 1.2 base (md5 d4047a27d211) to md5 a27609314269; frozen 1 added 1 removed 0 resized 0 moved 24 nets rerouted; 10 spares of g06; clock_skew 24.6 ps; make signoff top run failed gatesim size equiv for a missing synth.v; signoff run --release verdict in runs/release_signoff.rst
 release_signoff,2026-12-25,d5f9db8,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.3.1: tile of release 1.2 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS (27 passed); signoff run --release SIGNOFF PASS (28 passed)
 release_signoff,2026-12-25,d5f9db8,fic_top,signoff,39.8,0.0,10.3,0,0,2458.0,12262,release 1.3.1: the design of release 1.3 byte for byte (final.def md5 a27609314269 on the 1.2 base d4047a27d211); make signoff SIGNOFF PASS (31 passed) with frozen and the planted priority fault caught; signoff run --release SIGNOFF PASS (32 passed); hand-off 37 files
+release_signoff,2026-12-25,4b99ddb,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,bench closure on 1.3.1: design of 1.3.1 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS (27 passed); signoff run --release SIGNOFF PASS (28 passed)
+release_signoff,2026-12-25,4b99ddb,fic_top,signoff,39.8,0.0,10.3,0,0,2458.0,12262,bench closure on 1.3.1: design of 1.3.1 byte for byte (final.def md5 a27609314269 on base d4047a27d211); stronger bench; make signoff SIGNOFF PASS (31 passed) with frozen and faults; default mutant draw 29/30 and 20/20; signoff run --release SIGNOFF PASS (32 passed); hand-off 37 files
+mutant_draws,2026-12-25,4b99ddb,fic_top,mutants,,,,,,,,draws 2 to 16 with the closure's bench: 26 to 30 of 30 and 18 to 20 of 20 each; 37 survivors listed in runs/bench_closure_1_3_1.rst
