@@ -28,6 +28,7 @@ module fic_power_ctrl (
     output wire       stream_enable_next,
     output wire       tile_rst_n,
     output wire       tiles_ready,
+    output reg        tiles_ready_status,
     output wire [7:0] tile_clock_enable,
     output reg        in_reset
 );
@@ -108,7 +109,16 @@ module fic_power_ctrl (
         end
     end
 
-    assign tiles_ready = open_count[3];
+    // The loader and STATUS[2] must see the tiles leave readiness at the edge
+    // that stops their clocks or resets them, not when the count clears an
+    // edge or two later.
+    assign tiles_ready = open_count[3] & tile_rst_n & pgood;
+
+    // STATUS[2] crosses to reg_clk from a register, since the gated readiness
+    // could glitch ahead of the synchronizer.
+    always @(posedge clk) begin
+        tiles_ready_status <= tiles_ready;
+    end
 
     // configuration lost
     // Set while the tiles are held in reset, which clears their configuration,
@@ -123,7 +133,7 @@ module fic_power_ctrl (
 
     // No clock edge reaches an unpowered tile. The tile reset is still held
     // for 16 cycles with the clocks running once power good returns.
-    assign tile_clock_enable = {8{pgood}} & (clock_enable | {8{~tile_rst_n | ~tiles_ready}});
+    assign tile_clock_enable = {8{pgood}} & (clock_enable | {8{~tile_rst_n | ~open_count[3]}});
 
     // stream in ready for the coming cycle
     // stream_in ready is a register that must follow the clamp and the tile

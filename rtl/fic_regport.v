@@ -12,7 +12,7 @@ module fic_regport (
     input  wire        reg_we,
     input  wire [15:0] reg_addr,
     input  wire [31:0] reg_wdata,
-    output reg         reg_ack,
+    output wire        reg_ack,
     output wire [31:0] reg_rdata,
 
     output wire        frame_push,
@@ -160,21 +160,26 @@ module fic_regport (
     wire complete = local_access | frame_push | frame_timeout | bridge_finish | bridge_abort;
     wire answer = complete & ~reg_we;
 
+    // The answer registers are loaded at the edge that asserts the port reset
+    // from state that has not seen it, so the outputs are also gated by the
+    // reset.
+    reg       ack_register;
     reg [7:0] rdata_high;
     reg [4:0] rdata_low;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            reg_ack    <= 1'b0;
-            rdata_high <= 8'd0;
-            rdata_low  <= 5'd0;
+            ack_register <= 1'b0;
+            rdata_high   <= 8'd0;
+            rdata_low    <= 5'd0;
         end else begin
-            reg_ack    <= complete;
-            rdata_high <= answer ? read_high : 8'd0;
-            rdata_low  <= answer ? read_low : 5'd0;
+            ack_register <= complete;
+            rdata_high   <= answer ? read_high : 8'd0;
+            rdata_low    <= answer ? read_low : 5'd0;
         end
     end
 
-    assign reg_rdata = {16'd0, rdata_high, 3'd0, rdata_low};
+    assign reg_ack = ack_register & rst_n;
+    assign reg_rdata = {16'd0, rdata_high & {8{rst_n}}, 3'd0, rdata_low & {5{rst_n}}};
 
 endmodule

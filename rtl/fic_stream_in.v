@@ -11,7 +11,7 @@ module fic_stream_in (
 
     input  wire [31:0] stream_data,
     input  wire        stream_valid,
-    output reg         stream_ready,
+    output wire        stream_ready,
 
     input  wire        clamp,
     input  wire        enable_next,
@@ -32,8 +32,12 @@ module fic_stream_in (
     reg        write_pointer;
     reg        read_pointer;
     reg [1:0]  count;
+    reg        ready_register;
 
-    wire push = stream_valid & stream_ready;
+    // The push reads the ready register, not the gated port. A push in the
+    // first cycle of the reset, while the port shows ready at 0, is cleared
+    // at the next edge.
+    wire push = stream_valid & ready_register;
 
     assign can_pop = (count != 2'd0) & fabric_ready;
 
@@ -82,15 +86,19 @@ module fic_stream_in (
     end
 
     // edge ready
+    // The register is loaded at the edge that asserts the domain reset from
+    // state that has not seen it, so the port is also gated by the reset.
     wire full_next = ~clamp & (((count == 2'd2) & ~pop) | ((count == 2'd1) & push & ~pop));
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            stream_ready <= 1'b0;
+            ready_register <= 1'b0;
         end else begin
-            stream_ready <= ~full_next & enable_next;
+            ready_register <= ~full_next & enable_next;
         end
     end
+
+    assign stream_ready = ready_register & rst_n;
 
     // word into the tile
     always @(posedge clk) begin

@@ -14,7 +14,7 @@ module fic_stream_out (
     output reg         fabric_ready,
 
     output reg  [31:0] stream_data,
-    output reg         stream_valid,
+    output wire        stream_valid,
     input  wire        stream_ready,
 
     input  wire        thresh_write,
@@ -30,11 +30,14 @@ module fic_stream_out (
     reg [3:0]  write_pointer;
     reg [3:0]  read_pointer;
     reg [4:0]  count;
+    reg        valid_register;
 
     // A push into a full unit is dropped, even when the head leaves at the
-    // same edge.
+    // same edge. The pop reads the valid register, not the gated port, to keep
+    // stream_ready's path short. A pop in the first cycle of the reset, while
+    // the port shows valid at 0, is cleared at the next edge.
     wire push = tile_valid & ~count[4];
-    wire pop = stream_valid & stream_ready;
+    wire pop = valid_register & stream_ready;
 
     // Every next value is prepared for both cases of pop, so that
     // stream_ready from the edge only picks one of two at the registers.
@@ -80,16 +83,20 @@ module fic_stream_out (
     endgenerate
 
     // head word to the edge
+    // The valid register is loaded at the edge that asserts the domain reset
+    // from state that has not seen it, so the port is also gated by the reset.
     wire [31:0] head_if_pop = (count == 5'd1) ? tile_data : memory[read_pointer_next];
     wire [31:0] head_if_hold = ((count == 5'd0) & push) ? tile_data : stream_data;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            stream_valid <= 1'b0;
+            valid_register <= 1'b0;
         end else begin
-            stream_valid <= pop ? (count_pop != 5'd0) : (count_hold != 5'd0);
+            valid_register <= pop ? (count_pop != 5'd0) : (count_hold != 5'd0);
         end
     end
+
+    assign stream_valid = valid_register & rst_n;
 
     // The head register's gate opens whenever the unit holds a word or takes
     // one, which covers every pop and push without waiting for stream_ready,
@@ -98,7 +105,7 @@ module fic_stream_out (
 
     fic_clock_gate u_head_clock_gate (
         .clk         (clk),
-        .enable      (~rst_n | stream_valid | push),
+        .enable      (~rst_n | valid_register | push),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );

@@ -124,6 +124,7 @@ module fic_top (
 
     wire        loader_busy;
     wire        tiles_ready;
+    wire        tiles_ready_status;
     wire        fabric_in_reset;
 
     fic_regport u_regport (
@@ -152,7 +153,7 @@ module fic_top (
         .bridge_read_high (bridge_read_high),
         .bridge_read_low  (bridge_read_low),
         .loader_busy      (loader_busy),
-        .tiles_ready      (tiles_ready),
+        .tiles_ready      (tiles_ready_status),
         .fabric_in_reset  (fabric_in_reset),
         .fab_pgood        (fab_pgood)
     );
@@ -268,6 +269,7 @@ module fic_top (
         .stream_enable_next (stream_enable_next),
         .tile_rst_n         (tile_rst_n),
         .tiles_ready        (tiles_ready),
+        .tiles_ready_status (tiles_ready_status),
         .tile_clock_enable  (tile_clock_enable),
         .in_reset           (fabric_in_reset)
     );

@@ -136,7 +136,7 @@ reason = "access fields held while the request crosses, read data held while the
 # status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_power_ctrl.in_reset", "u_power_ctrl.open_count", "u_loader.busy"]
+from = ["u_power_ctrl.in_reset", "u_power_ctrl.tiles_ready_status", "u_loader.busy"]
 reason = "status levels for the register port, read after synchronization"
 
 # The tile is a hardened block with its own bench, which catches every
