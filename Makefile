@@ -19,7 +19,6 @@ include flow/signoff.mk
 include scripts/signoff_checks.mk
 include flow/handoff.mk
 include flow/eco_metal.mk
-include flow/eco_metal_top.mk
 include scripts/analyses.mk
 
 .PHONY: ci

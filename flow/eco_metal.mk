@@ -73,3 +73,22 @@ eco-metal-bad: $(ECO_TILE_BASE)/final.odb
 	done; \
 	echo "$$((count - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$count -gt 0 ]
+
+# Every held clock, scan_en and test_mode net must keep its wiring: the tile
+# rehearsal's change with a clock leaf's wire taken off after the route must
+# fail the stage, on that leaf.
+ECO_HOLD_BAD ?= build/eco_metal/hold_bad
+
+.PHONY: eco-metal-hold-bad
+eco-metal-hold-bad: $(ECO_TILE_BASE)/final.odb
+	@rm -rf $(ECO_HOLD_BAD) && mkdir -p $(ECO_HOLD_BAD)/reports
+	@if ECO_PLANT_ROUTE=tests/cases/moved_clock_wire_tile.tcl \
+		$(call eco_metal,$(TILE_SESSION),$<,$(ECO_TILE_CASE)/change.eco,$(ECO_HOLD_BAD)) \
+		> $(ECO_HOLD_BAD)/eco_metal.log 2>&1; then \
+		echo "FAIL: the change with a moved clock wire passed"; exit 1; fi
+	@leaf=$$(sed -n 's/^planted: wiring taken off //p' $(ECO_HOLD_BAD)/eco_metal.log); \
+		test -n "$$leaf" || { echo "FAIL: no clock wire was taken off"; tail -5 $(ECO_HOLD_BAD)/eco_metal.log; exit 1; }; \
+		grep -q "^ECO failed: the route moved 1 held nets, first $$leaf$$" $(ECO_HOLD_BAD)/eco_metal.log \
+		|| { echo "FAIL: the change with a moved clock wire failed for another reason"; tail -5 $(ECO_HOLD_BAD)/eco_metal.log; exit 1; }
+	@grep "^ECO failed" $(ECO_HOLD_BAD)/eco_metal.log
+	@echo "PASS: a moved clock wire fails the stage"

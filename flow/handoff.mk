@@ -134,37 +134,11 @@ HANDOFF_FILES += $(HANDOFF)/fic_top/fic_top.upf $(HANDOFF)/fic_top/fic_top_bumps
 $(HANDOFF)/fic_top/fic_top.upf: upf/fic_top.upf
 	$(call handoff_copy,$<,$@)
 
-# The bump map comes with the base's floorplan
-HANDOFF_BASE_fic_top := $(abspath $(TOP_BASE))
-
-$(HANDOFF)/fic_top/fic_top_bumps.csv: $(HANDOFF_BASE_fic_top)/bumps.csv $(HANDOFF_BASE_fic_top)/bumps.toml scripts/handoff_bumps.py
+$(HANDOFF)/fic_top/fic_top_bumps.csv: $(HANDOFF_FROM_fic_top)/bumps.csv $(HANDOFF_FROM_fic_top)/bumps.toml scripts/handoff_bumps.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff_bumps.py --bumps $< --sources $(HANDOFF_BASE_fic_top)/bumps.toml --output $@.part
+	python3 scripts/handoff_bumps.py --bumps $< --sources $(HANDOFF_FROM_fic_top)/bumps.toml --output $@.part
 	mv $@.part $@
 	@$(call handoff_record,$@)
-
-# Metal-only change of the top: the change file, its RTL change and the
-# layers whose shapes differ from the base's GDS, which are the masks to order
-HANDOFF_FILES += $(addprefix $(HANDOFF)/fic_top/change/,change.eco rtl.patch masks.txt)
-
-$(HANDOFF)/fic_top/change/change.eco: $(TOP_CHANGE)/change.eco
-	$(call handoff_copy,$<,$@)
-
-$(HANDOFF)/fic_top/change/rtl.patch: $(TOP_CHANGE)/rtl.patch
-	$(call handoff_copy,$<,$@)
-
-$(HANDOFF)/fic_top/change/masks.txt: $(HANDOFF_BASE_fic_top)/final.gds $(HANDOFF_FROM_fic_top)/final.gds scripts/gds_layer_diff.py
-	@mkdir -p $(@D) $(HANDOFF_WORK)/fic_top $(HANDOFF_LOGS)
-	python3 scripts/gds_layer_diff.py --before $< --after $(HANDOFF_FROM_fic_top)/final.gds --top fic_top \
-		--expect-only 'M[1-9]' 'V[1-9]' --out $(HANDOFF_WORK)/fic_top/masks.txt > $(HANDOFF_LOGS)/fic_top_masks.log 2>&1 \
-		|| { tail -5 $(HANDOFF_LOGS)/fic_top_masks.log; tail -3 $(HANDOFF_WORK)/fic_top/masks.txt; exit 1; }
-	@tail -2 $(HANDOFF_WORK)/fic_top/masks.txt
-	mv $(HANDOFF_WORK)/fic_top/masks.txt $@
-	@$(call handoff_record,$@)
-
-HANDOFF_NOTE_CHANGE = fic_top/change: the metal-only change of release 1.3 on the base of release 1.2, its change file \
-	(change.eco, nets named by base pins), its RTL change (rtl.patch) and the layer-by-layer comparison of the top's GDS \
-	with the base's (masks.txt), whose line 'differs:' lists the mask layers to order
 
 # Manifest
 HANDOFF_NOTE_SPEF = fic_tile/fic_tile_ss.spef, fic_tile_tt.spef and fic_tile_ff.spef: one extraction of the tile \
@@ -183,7 +157,7 @@ handoff: $(HANDOFF)/MANIFEST
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/handoff.mk
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --origin $(HANDOFF_WORK)/origin \
 		--notes $(HANDOFF_WORK)/notes --note "$(HANDOFF_NOTE_SPEF)" --note "$(HANDOFF_NOTE_SDC)" \
-		--note "$(HANDOFF_NOTE_BUMPS)" --note "$(HANDOFF_NOTE_SPARES)" --note "$(HANDOFF_NOTE_CHANGE)" --output $@
+		--note "$(HANDOFF_NOTE_BUMPS)" --note "$(HANDOFF_NOTE_SPARES)" --output $@
 
 # The spare table must be refused for an input off its tie net, a group
 # without ties and a DEF without spares, each made from the tile's final DEF,

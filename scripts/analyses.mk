@@ -103,8 +103,8 @@ analysis-bench:
 # FF and setup paths at SS on the final parasitics, and the stage that added
 # each buffer from the stage netlists
 REPAIR_ANALYSIS = $(ANALYSES_BUILD)/repair
-REPAIR_STAGES   = placement=$(TOP_BASE)/3_3_place.v tree=$(TOP_BASE)/4_cts.v global_route=$(TOP_BASE)/5_1_grt.v \
-                  detail_route=$(TOP_BASE)/5_2_route.v eco=$(TOP_BASE)/5_3_eco.v
+REPAIR_STAGES   = placement=$(TOP_BUILD)/3_3_place.v tree=$(TOP_BUILD)/4_cts.v global_route=$(TOP_BUILD)/5_1_grt.v \
+                  detail_route=$(TOP_BUILD)/5_2_route.v eco=$(TOP_BUILD)/5_3_eco.v
 REPAIR_TILES    = u_tile_0,u_tile_1,u_tile_2,u_tile_3,u_tile_4,u_tile_5,u_tile_6,u_tile_7
 
 # $(1) corner
@@ -130,7 +130,7 @@ analysis-repair:
 # The stage runs again from its input to name every pruned buffer, and the
 # analysis holds the replay to the build's own netlist.
 PRUNE_ANALYSIS = $(ANALYSES_BUILD)/prune_slew
-PRUNE_INPUTS   = $(TOP_BASE)/4_cts.odb $(TOP_BASE)/5_1_grt.odb $(TOP_BASE)/5_1_grt.v $(TOP_LOGS)/5_1_grt.log \
+PRUNE_INPUTS   = $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.v $(TOP_LOGS)/5_1_grt.log \
                  $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_ss.spef
 PRUNE_SESSION  = FLOW_LEVEL_DIR=flow/fic_top FLOW_SDC=constraints/fic_top/func.sdc FLOW_THREADS=$(THREADS) \
                  FLOW_TILE_VIEWS=$(TILE_BUILD)/views FLOW_HOOKS=tools/hooks FLOW_REPORTS=$(PRUNE_ANALYSIS)/reports
@@ -143,18 +143,18 @@ prune_slew = $(PRUNE_SESSION) FLOW_RESULTS=$(TOP_BUILD) PRUNE_STEP=slew PRUNE_CO
 
 # $(1) work folder
 prune_figures = python3 scripts/analysis_prune_slew.py --pruned $(1)/pruned.tsv --replay-log $(PRUNE_ANALYSIS)/replay.log \
-	--replay-netlist $(PRUNE_ANALYSIS)/replay/5_1_grt.v --stage-netlist $(TOP_BASE)/5_1_grt.v \
+	--replay-netlist $(PRUNE_ANALYSIS)/replay/5_1_grt.v --stage-netlist $(TOP_BUILD)/5_1_grt.v \
 	--stage-log $(TOP_LOGS)/5_1_grt.log --stage $(1)/stage.tsv --estimate $(1)/estimate.tsv --extracted $(1)/extracted.tsv \
 	--setup flow/fic_top/setup.tcl --limit $(PRUNE_SLEW_LIMIT) --out $(1)
 
 analysis-prune-slew:
 	@rm -rf $(PRUNE_ANALYSIS) && mkdir -p $(PRUNE_ANALYSIS)/replay
 	$(call analyses_need,$(PRUNE_INPUTS))
-	@ln -s $(abspath $(TOP_BASE)/4_cts.odb) $(PRUNE_ANALYSIS)/replay/4_cts.odb
+	@ln -s $(abspath $(TOP_BUILD)/4_cts.odb) $(PRUNE_ANALYSIS)/replay/4_cts.odb
 	@$(PRUNE_SESSION) FLOW_RESULTS=$(PRUNE_ANALYSIS)/replay PRUNE_STEP=replay PRUNE_TABLE=$(PRUNE_ANALYSIS)/pruned.tsv \
 		PRUNE_STAGE_TABLE=$(PRUNE_ANALYSIS)/stage.tsv $(call layout,scripts/analysis_prune_slew.tcl) > $(PRUNE_ANALYSIS)/replay.log 2>&1 \
 		|| { tail -20 $(PRUNE_ANALYSIS)/replay.log; exit 1; }
-	@$(call prune_slew,$(PRUNE_ANALYSIS),$(TOP_BASE)/5_1_grt.odb,,$(PRUNE_ANALYSIS)/estimate.tsv,) \
+	@$(call prune_slew,$(PRUNE_ANALYSIS),$(TOP_BUILD)/5_1_grt.odb,,$(PRUNE_ANALYSIS)/estimate.tsv,) \
 		> $(PRUNE_ANALYSIS)/estimate.log 2>&1 || { tail -20 $(PRUNE_ANALYSIS)/estimate.log; exit 1; }
 	@$(call prune_slew,$(PRUNE_ANALYSIS),$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final_ss.spef,$(PRUNE_ANALYSIS)/extracted.tsv,$(PRUNE_ANALYSIS)/estimate.tsv) \
 		> $(PRUNE_ANALYSIS)/extracted.log 2>&1 || { tail -20 $(PRUNE_ANALYSIS)/extracted.log; exit 1; }

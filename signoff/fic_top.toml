@@ -6,13 +6,6 @@ synth = "build/fic_top/synth.v"
 def = "build/fic_top/final.def"
 gds = "build/fic_top/final.gds"
 
-# Release 1.3 is a metal-only change of release 1.2. Its base is 1.2's final
-# layout, rebuilt from the base RTL and held to that layout's checksum.
-[frozen]
-start = "build/fic_top_base/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "metal-only revision: every base-layer cell, the pins and the outline stay as in release 1.2"
-
 # modes
 [[mode]]
 name = "func"

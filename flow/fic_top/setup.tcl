@@ -61,6 +61,9 @@ set scan_chain_ports {
 # scan_out pin, both on the south edge. The chain report names it by its
 # scan port bit.
 set scan_chain_order tour
+
+# the inputs that no clock of the top samples synchronously
+set scan_async_inputs {fab_rst_n bus_rst_n reg_rst_n fab_pgood}
 set scan_report_line {scan_in[%1$d]: %2$d flops on %3$s, %4$s to %5$s}
 set scan_enable_fanout 64
 

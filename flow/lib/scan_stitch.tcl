@@ -238,15 +238,19 @@ proc tour_length {a b} {
 }
 
 # A chain must not end on a synchronizer's first stage, a flop whose D comes
-# straight from a port or from a flop of another clock.
+# straight from an asynchronous port or from a flop of another clock. A level
+# that lists its asynchronous inputs in scan_async_inputs lets a chain end on
+# a flop fed by a port of its own clock; otherwise every port counts.
 proc first_stage {flop} {
-    global kit
+    global kit scan_async_inputs
     set net [[$flop findITerm $kit(scan_data)] getNet]
     if {$net eq "NULL"} {
         return 0
     }
-    if {[llength [$net getBTerms]] > 0} {
-        return 1
+    foreach port [$net getBTerms] {
+        if {![info exists scan_async_inputs] || [lsearch -exact $scan_async_inputs [$port getName]] >= 0} {
+            return 1
+        }
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm $kit(scan_input)] eq "NULL"} {
@@ -291,7 +295,10 @@ dict for {clock bits} $scan_chain_ports {
         } else {
             set order [band_order [lrange $flops $first $last] $strip $scan_chain_return]
         }
-        for {set tail [expr {[llength $order] - 1}]} {[first_stage [lindex $order $tail]]} {incr tail -1} {}
+        for {set tail [expr {[llength $order] - 1}]} {$tail >= 0 && [first_stage [lindex $order $tail]]} {incr tail -1} {}
+        if {$tail < 0} {
+            error "scan chain $bit on $clock: every flop is a synchronizer's first stage"
+        }
         set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
         set scan_in [$block findBTerm "scan_in\[$bit\]"]
