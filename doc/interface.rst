@@ -29,9 +29,10 @@ Each reset pin must stay low for at least 40 ns. That covers the
 synchronizer of the slowest clock (``reg_clk``), and the frame buffer's
 reset handshake between ``reg_clk`` and ``fab_clk``. A shorter pulse may
 be missed. A ``fab_rst_n`` pulse that a fab_clk edge samples low still
-resets the whole fab_clk domain, but STATUS[4] may not show it, and a
-bridged access that it meets is given up at edge 10 (see the register
-port below).
+resets the whole fab_clk domain, but STATUS[4] may not show it. A
+bridged access whose edge 1 comes after such a pulse completes as usual,
+and one that the pulse meets after edge 1 is either completed as usual or
+given up, at edge 10 if no edge sees STATUS[4] at 1.
 
 ============== ======================================================================
 reset alone    effect
@@ -48,14 +49,16 @@ reset alone    effect
                registers (clamp, fabric reset, clock enables, thresholds, join
                mask) keep their values, and the fabric and streams keep running.
 ``bus_rst_n``  Both bus stages are cleared, so ``bus_out`` reads zero from the
-               second ``bus_clk`` edge after the reset is sampled until two edges
-               after it is released. Nothing else is affected.
+               second ``bus_clk`` edge after the edge that samples ``bus_rst_n``
+               low until the third edge after the edge that samples it high.
+               Nothing else is affected.
 ============== ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset:
-``stream_in{k}_ready`` and ``stream_out{k}_valid`` are 0 while the
-fab_clk domain is in reset, and ``reg_ack`` is 0 while the reg_clk domain
-is in reset. The first cycle after a reset's synchronizer releases is an
+``stream_in{k}_ready`` and ``stream_out{k}_valid`` are 0 in every cycle
+in which the fab_clk reset synchronizer's output is asserted, from the
+edge after the one that first samples ``fab_rst_n`` low, and ``reg_ack``
+is 0 in every such cycle of the reg_clk synchronizer. The first cycle after a reset's synchronizer releases is an
 ordinary cycle in which a transfer may take place.
 
 Register port
@@ -69,7 +72,7 @@ port              dir   width   use
 ``reg_addr``      in    16      word address
 ``reg_wdata``     in    32      write data
 ``reg_ack``       out   1       access complete, one cycle
-``reg_rdata``     out   32      read data, valid while ``reg_ack`` is 1, else 0
+``reg_rdata``     out   32      read data in the acknowledge of a read, else 0
 ================= ===== ======= ================================================
 
 The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
@@ -107,7 +110,7 @@ STATUS[4] counts as a read at edge 1 would return it. The figure of 4
 for a bridged access holds for any ``fab_clk`` period
 below 1.33 ns, where three ``fab_clk`` edges fit in one ``reg_clk``
 cycle. The handshake itself works at any ``fab_clk`` period up to
-``reg_clk``'s. An access that the fab_clk side has not answered by
+``reg_clk``'s, and there N is between 4 and 9, depending on the phases. An access that the fab_clk side has not answered by
 edge 10 is completed at edge 10 as one during a reset is. At such periods
 that happens only after a ``fab_rst_n`` pulse shorter than 40 ns. A bridged access that a fab_clk reset meets
 after edge 1 is either completed as usual or given up at the first edge
@@ -124,12 +127,13 @@ address         name     access contents
                                 (1 after ``fab_rst_n``), [2] configuration lost (rw1c, 1
                                 after ``fab_rst_n``), [15:8] tile clock enables (0)
 0x0001          STATUS   ro     [0] loader idle, [1] frame buffer full, [2] tiles ready
-                                (out of reset and past the release hold), [3] power good,
+                                (as the loader counts them, after edge 24 of the release
+                                hold), [3] power good,
                                 [4] fab_clk domain in reset, [12:8] free frame buffer entries
-0x0002          ERROR    rw1c   [0] frame rejected, [1] control write dropped (sticky)
+0x0002          ERROR    rw1c   [0] frame rejected, [1] control write dropped, both sticky (0)
 0x0003          JOIN     rw     [3:0] join mask of the stream in units (0)
 0x0004 to 0007  THRESH k rw     [4:0] free-entry threshold of stream out unit k (2)
-0x8000 to 87FF  FRAME    wo     frame write, address fields below
+0x8000 to FFFF  FRAME    wo     frame write, address fields below
 =============== ======== ====== ===============================================================
 
 Values in parentheses are those after the reset of the register's domain.
@@ -151,9 +155,9 @@ a write is completed without effect and sets ERROR[1], and such a read
 returns 0. ``reg_rst_n`` alone never changes them.
 
 STATUS bits from the fab_clk domain pass two-stage synchronizers and lag
-by up to three ``reg_clk`` cycles. STATUS[4] leaves the fab_clk domain from
-a register that follows the domain's synchronized reset one fab_clk edge
-later. A read of an address that this table
+by up to three ``reg_clk`` cycles. STATUS[4] and STATUS[2] leave the
+fab_clk domain from registers that follow the domain's synchronized reset
+and the loader's readiness one fab_clk edge later. A read of an address that this table
 does not name, of a FRAME address, or of a bit that the table does not
 name returns 0, and a write there is ignored; every such access
 completes.
@@ -167,7 +171,9 @@ bits), or of all eight tiles when ``bcast`` is 1 (``tile`` is then
 ignored). Address bits 14:10 are ignored.
 
 A frame write is pushed into the 16-entry frame buffer and acknowledged
-when the buffer has room and both of its sides are out of reset. While the
+when the buffer has room and both of its sides are out of reset. A frame
+acknowledged in the first four ``reg_clk`` cycles of a fab_clk reset may
+still be dropped by the handshake. While the
 buffer is full, or its reset handshake between the two clocks runs, the
 write waits and the buffer reports itself full. A write still waiting
 when the handshake ends is pushed then and kept. The port tries to push it at every edge
@@ -176,6 +182,7 @@ it is acknowledged at edge 64 without effect and ERROR[0] is set. STATUS[12:8] g
 from the ``reg_clk`` side, which may lag the loader by three cycles.
 STATUS[0] and STATUS[12:8] are sampled at the same ``reg_clk`` edge, and a
 read returns what was sampled two edges before the edge that takes it.
+A push counts in both from the ``reg_clk`` edge that makes it.
 
 The loader pops the oldest frame when every tile that it targets is
 ready: power good (``fab_pgood`` synchronized to fab_clk) is 1, the tile's
@@ -187,7 +194,8 @@ tiles count as ready after edge 24, and the first pop is at edge 25. No frame is
 popped at the first fab_clk edge at which the domain's reset is asserted.
 A popped frame is written to the tile's config port (``cfg_we`` of every
 target, ``cfg_addr`` = index, ``cfg_data`` = data) two fab_clk cycles
-after the pop. Frames reach the tiles in the order that they were written.
+after the pop, so the tiles sample it at the second fab_clk edge after the
+pop. Frames reach the tiles in the order that they were written.
 STATUS[0] is 1 while the buffer is empty and no write is on its way to a
 tile.
 
@@ -325,20 +333,22 @@ control out track 0 (clamped)    stream out unit k valid
 control in track 1               stream out unit k ready toward the fabric
 ================================ =============================================
 
-Stream in unit k holds two words. ``stream_in{k}_ready`` is a register.
-It is 1 in a cycle when the unit holds fewer than two words, the clamp is
-0 and the tiles are not in reset, all three as registered at the start of
-that cycle. At an edge where the unit holds a word and samples fabric
+Stream in unit k holds two words. ``stream_in{k}_ready`` comes from a
+register. It is 1 in a cycle when the fab_clk domain is not in reset, the
+unit holds fewer than two words, the clamp is 0 and the tiles are not in
+reset, the last three as registered at the start of that cycle. At an edge where the unit holds a word and samples fabric
 ready = 1 (and it is not in the join mask), it pops that word, and during
 the following cycle it drives the word with valid = 1 into the tile. In
-every other cycle valid is 0 and the data track holds its last value.
+every other cycle valid is 0 and the data track holds its last value (0
+after the fab_clk domain reset).
 Units whose bits are set in JOIN form one join group: they pop only
 together, at an edge where every member holds a word and every member
 samples fabric ready = 1. While the clamp is 1 the units are emptied, so
 a word offered before or during power-down never reaches the next kernel.
 
 Stream out unit k holds 16 words. At every edge where it samples valid =
-1 from the tile it pushes the data word; a push into a full unit is lost.
+1 from the tile it pushes the data word; a push into a unit that is full
+before the edge is lost, even when the outside takes a word at that edge.
 The ready bit toward the fabric is a register, 1 in a cycle when the unit
 has more free entries than THRESH k. The outside sees the oldest word
 with ``stream_out{k}_valid`` = 1 while the unit is not empty; a word
