@@ -513,6 +513,25 @@ the bench. Release 1.3.1 answers all three with the same design as 1.3.
        sign-off's faults check, which plants that copy
        (``tests/faults/config_lost_clear_at_release.patch``) and must see
        the bench fail.
+
+Review of release 1.3.1
+-----------------------
+
+Release 1.3.1 was read again against further mutant draws and the
+interface specification. Five findings came from that reading. The first
+three concern the bench and its model and were answered with the design of
+1.3.1. The last two are faults of the top's RTL at the edges of power good
+and of the resets, fixed in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - test
    * - R1.3.1-1
      - Ten further mutant draws of the top (seeds 2 to 11) against the bench
        of release 1.3.1 left 48 survivors, and draws 10 and 11 caught only
@@ -561,3 +580,30 @@ the bench. Release 1.3.1 answers all three with the same design as 1.3.
        give-up edge. The design matches every figure that the
        specification stated before.
      - Every run of the top bench; the frames run for the give-up edge.
+   * - R1.3.1-4
+     - The loader took its readiness from the open-gate count alone, which
+       clears one edge after the tile reset asserts and two edges after
+       synchronized power good falls. A frame pushed just after a fall of
+       ``fab_pgood`` was popped into a stopped tile, and behind a CTRL write
+       that sets CTRL[0] a second frame was popped into a resetting tile.
+       Both were lost, although the interface specification has them wait.
+     - medium
+     - The readiness is gated by the tile reset and synchronized power
+       good (release 1.4). STATUS[2] crosses from a register of the same
+       readiness. The top is laid out again.
+     - The power_loss run (``power_loss_loader``) and the power run
+       (``fabric_reset_with_frames_waiting``), on the RTL and in gate
+       simulation of the final netlist.
+   * - R1.3.1-5
+     - ``stream_in{k}_ready``, ``stream_out{k}_valid``, ``reg_ack`` and
+       ``reg_rdata`` were registers loaded at the edge that asserts the
+       domain's synchronized reset, from state that had not seen it. Each
+       was 1 for one cycle of the reset, and a word offered then was taken
+       and cleared at the next edge.
+     - medium
+     - Each output is its register gated by the domain's synchronized
+       reset (release 1.4). The units' own handshakes read the registers,
+       which keeps ``stream_out{k}_ready``'s input path as it was.
+     - The resets run (``resets_first_cycle_port``,
+       ``resets_first_cycle_streams``) and the model comparison in every
+       reset cycle of every run.

@@ -527,30 +527,26 @@ Spare cells
 ~~~~~~~~~~~
 
 Each spare group holds one flop, in the top's ten groups and in the tile's
-twelve alike. Release 1.3 took group g06 of the top, its flop and nine of
-its gates, for the configuration-lost bit, so g06 has no flop left. A
-change that needs a synchronizer or a register field therefore draws its
-flops from several groups, and its reach is set by the distance to the
-second or third nearest spare flop rather than to one complete group. The
-spare report of each level (``reports/spares.rpt``) gives the farthest
-distance from any flop to its second and to its third nearest spare flop,
-and to a complete group. ``LEVEL_spares.csv`` of the hand-off lists every
-spare with its place and group.
+twelve alike. A change that needs a synchronizer or a register field
+therefore draws its flops from several groups, and its reach is set by the
+distance to the second or third nearest spare flop rather than to one
+complete group. The spare report of each level (``reports/spares.rpt``)
+gives the farthest distance from any flop to its second and to its third
+nearest spare flop, and to a complete group. ``LEVEL_spares.csv`` of the
+hand-off lists every spare with its place and group.
 
 ================================== ============ ============
-farthest distance from any flop    tile         top (1.3)
+farthest distance from any flop    tile         top (1.4)
 ================================== ============ ============
-to a complete group                11.9 um      45.6 um
-to its second nearest spare flop   22.4 um      84.8 um
+to a complete group                11.9 um      30.2 um
+to its second nearest spare flop   22.4 um      79.5 um
 to its third nearest spare flop    28.0 um      126.0 um
 ================================== ============ ============
 
 So the tile can take a change of three flops anywhere, while at the top a
-two-flop change reaches every flop within 85 um and a three-flop change
-within 126 um. Since g06 was used, the top's farthest flop from a complete
-group is 45.6 um away, beyond the 40 um for which the groups were placed.
-The mix of groups can change only in a release that changes the base
-layers.
+two-flop change reaches every flop within 80 um and a three-flop change
+within 126 um. Every spare of both levels is unused in release 1.4. The
+mix of groups can change only in a release that changes the base layers.
 
 Known limits
 ------------

@@ -578,29 +578,23 @@ clock tree, and the repairs, the buffer pruning and the ECO stage neither
 change nor count them. The tile's spares are on VDD_FAB and the top's on
 VDD_AON. The hand-off lists every spare with its place, group and tie nets.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a metal-only revision on the base of release 1.2. It adds
-the configuration-lost bit CTRL[2] (interface specification, Power
-control) and keeps the same cells in the same places, the same pins and
-the same outline. The base is rebuilt from the RTL of release 1.2 and must
-match the checksum of the release 1.2 final DEF before the change is
-applied.
+Release 1.4 lays the top out again from its RTL. The RTL makes the loader
+treat the tiles as not ready from the edge at which synchronized power
+good falls or the tile reset asserts, and holds ``stream_in{k}_ready``,
+``stream_out{k}_valid``, ``reg_ack`` and ``reg_rdata`` at 0 from the first
+cycle of their domain's reset (interface specification, Frames and Clocks
+and resets). Each port gate is one AND with the domain's synchronized
+reset after the port register, inside the 365 ps and 2 ns output budgets.
+The configuration-lost bit CTRL[2], which release 1.3 added on spares, is
+now synthesized with the rest of the top.
 
-A metal-only change is limited in four ways:
-
-- Only spares within reach of the logic can be used. Group g06 on the
-  spine, at (158.4, 72.9) um, lies within 21 um of every register that the
-  change reads or writes, except ``ctrl_write``, which is 65 um to the
-  north.
-- Each group has one flop, so a change that needs more flops draws them
-  from several groups.
-- The flop's clock must come by metal from an existing fab_clk leaf that
-  drives flops. Release 1.3 takes ``clknet_leaf_47_fab_clk_root3804``, the
-  leaf of the power good synchronizer, 10.5 um away.
-- The flop's scan stitch and scan enable come from its neighbours on that
-  leaf.
+The tile is release 1.2's, byte for byte. The top keeps its outline, pins,
+bumps, floorplan, power grid and spare groups, and its cells are placed
+and routed anew, so every layer of the top's GDS is new and all ten spare
+groups are complete again.
 
 Layers
 ------

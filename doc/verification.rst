@@ -88,10 +88,9 @@ power_loss         ``fab_pgood`` falls with the clamps open in mid-traffic. From
 
 The bus is checked cycle by cycle in every run that drives it.
 
-Release 1.3 adds the configuration-lost bit CTRL[2]. The top bench checks
-it in the cases below on the RTL of release 1.3, and the same cases run in
-gate simulation on the final netlist after the metal change. They cover
-R1.2-1 of the design review.
+Release 1.3 added the configuration-lost bit CTRL[2]. The top bench checks
+it in the cases below on the RTL, and the same cases run in gate simulation
+on the final netlist. They cover R1.2-1 of the design review.
 
 ====================== ============================================================
 case                   what it shows
@@ -200,6 +199,42 @@ north loopback            links          Tile 0 sends a word out on N word track
 The mutants that no test answers are listed, with the reason for each, in
 the record of the bench closure.
 
+Release 1.4 makes the loader treat the tiles as not ready from the edge at
+which synchronized power good falls or the tile reset asserts, and holds
+the handshake outputs at 0 from the first cycle of their domain's reset
+(design review R1.3.1-4 and R1.3.1-5). Each case below fails on the RTL of
+release 1.3.1, which is its bad input.
+
+====================================== ============== ==============================================
+case                                   run            what it shows
+====================================== ============== ==============================================
+``power_loss_loader``                  power_loss     A frame write swept from 1.25 ns before to
+                                                      1.28 ns after edge 1 of a fall of
+                                                      ``fab_pgood``. A frame that reaches the loader
+                                                      after synchronized power good has fallen
+                                                      waits (STATUS[12:8] = 15), and the one pushed
+                                                      0.13 ns after edge 1 reaches tile 1 after the
+                                                      reload.
+``fabric_reset_with_frames_waiting``   power          Four frames wait for a gated tile 1. One CTRL
+                                                      write enables it and sets CTRL[0], one pop may
+                                                      take the head frame, and STATUS[12:8] reads 13.
+                                                      The others load after the release.
+``resets_first_cycle_port``            resets         A STATUS read and an ERROR write whose edge 0
+                                                      is the edge that asserts the port's
+                                                      synchronized reset get no ``reg_ack``, and
+                                                      ``reg_rdata`` stays 0.
+``resets_first_cycle_streams``         resets         With words held and room in every unit, no
+                                                      ``stream_in`` ready or ``stream_out`` valid is
+                                                      1 in the first cycle of the fab_clk reset, and
+                                                      a word offered then is not taken.
+reset cycles on the model              every run      In every cycle in which the model's
+                                                      synchronizer holds a domain in reset, the
+                                                      design's ready, valid, ``reg_ack`` and
+                                                      ``reg_rdata`` equal the model's. The agents'
+                                                      monitors start at the synchronizer's first
+                                                      asserted cycle.
+====================================== ============== ==============================================
+
 The bench cannot reach inside the design, so after a fall of ``fab_pgood``
 the tiles' outputs stay as their RTL drives them. The power_loss run
 therefore shows the clamp timing and what firmware sees, and the power-off
@@ -287,7 +322,7 @@ bus through two stages, one word a cycle                        every run, workl
 clamps hold valid and ready low, configuration reloaded         power runs, power-off simulation
 clamps closed within 3 fab_clk cycles of a fall of power good   power_loss run, power-off simulation
 configuration loss held in CTRL[2] until firmware clears it     configuration-lost cases of the top bench, on
-                                                                the RTL and the netlist after the metal change
+                                                                the RTL and the final netlist
 each reset alone, in mid-traffic, first access after it         resets run
 minimum reset length, alone and together, random start          reset_sweep runs, four-state reset check
 isolation on the final netlist                                  isolation check
