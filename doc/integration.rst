@@ -536,16 +536,18 @@ nearest spare flop, and to a complete group. ``LEVEL_spares.csv`` of the
 hand-off lists every spare with its place and group.
 
 ================================== ============ ============
-farthest distance from any flop    tile         top (1.4)
+farthest distance from any flop    tile (1.2)   top (1.4)
 ================================== ============ ============
 to a complete group                11.9 um      30.2 um
-to its second nearest spare flop   22.4 um      79.5 um
-to its third nearest spare flop    28.0 um      126.0 um
+to its second nearest spare flop   22.4 um      78.9 um
+to its third nearest spare flop    28.0 um      126.3 um
 ================================== ============ ============
 
-So the tile can take a change of three flops anywhere, while at the top a
-two-flop change reaches every flop within 80 um and a three-flop change
-within 126 um. Every spare of both levels is unused in release 1.4. The
+The tile's figures are from the release run of 61455a7, which release 1.4
+keeps byte for byte, and the top's from the release run of d3b86f9. So the
+tile can take a change of three flops anywhere, while at the top a
+two-flop change reaches every flop within 79 um and a three-flop change
+within 127 um. Every spare of both levels is unused in release 1.4. The
 mix of groups can change only in a release that changes the base layers.
 
 Known limits
@@ -560,8 +562,9 @@ Known limits
   pins sit on the south edge, so their first and last links are long. Since
   release 1.2 each chain keeps its last flop and orders its groups of
   leaves by place from the scan_in pin, which shortened the first links. In
-  the final layout of release 1.2 the first and last links of chains 32 to
-  36 run 74.2 to 251.6 um from pin to flop pin (Manhattan distance), the
+  the final layout of release 1.4 (release run of d3b86f9) the first and
+  last links of chains 32 to
+  36 run 75.4 to 253.0 um from pin to flop pin (Manhattan distance), the
   longest out of chain 35's last flop; in release 1.1 they ran 103.5 to
   326.3 um. Only another pin placement or band split would shorten them
   further. They are timed in shift mode like every other link.

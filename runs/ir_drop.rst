@@ -84,6 +84,10 @@ them to ``doc/images``. Each bin shows the worst pin in it, on a scale from
 the net, which in the top's map are the eight tiles, and the dot at each
 tile's centre is the one node that the top's run gives the tile. The
 outline is the die from the level's DEF, and the cross marks the worst pin.
+The top's map is redrawn by every release run. The one shown is from the
+release run of d3b86f9 (release 1.4), whose worst VSS drop is 1.30%
+(9.12 mV) at (117.8, 156.9) um, again on the north strip above the second
+tile; the figures above are from the run that this record describes.
 
 Not checked
 -----------

@@ -1,6 +1,103 @@
 Release sign-off run
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 was judged on a clean checkout of commit d3b86f9 with the
+locked limits in its parent folder and an empty build folder, by
+``scripts/release_run.sh`` under the machine's sign-off lock, at eight
+sign-off threads and four layout threads, with no step by hand. The
+script's step log::
+
+    2026-12-25 17:27:27 commit d3b86f9afab5ab295326a925b822755a7215e537
+    2026-12-25 17:27:27 make signoff
+    2026-12-25 18:35:23 make signoff exit 0
+    2026-12-25 18:35:23 signoff run --release fic_top
+    2026-12-25 18:35:23 make handoff handoff-sdc-check
+    2026-12-25 18:36:20 make handoff handoff-sdc-check exit 0
+    2026-12-25 18:36:20 make analyses top-picture tile-picture
+    2026-12-25 18:44:39 make analyses top-picture tile-picture exit 0
+    2026-12-25 19:01:19 signoff run --release fic_top exit 0: SIGNOFF PASS fic_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    2026-12-25 19:01:19 signoff run --release fic_tile
+    2026-12-25 19:13:00 signoff run --release fic_tile exit 0: SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    2026-12-25 19:13:00 release run exit 0
+
+``make signoff`` rebuilt both levels from the RTL to GDS and views, the
+top straight from its RTL with no base and no change, ran the whole
+sign-off of each level with its figures recorded, and then the 23 own
+checks with their bad inputs::
+
+    === tile-gds passed in 122 s
+    === tile-views passed in 167 s
+    SIGNOFF PASS fic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    === tile-signoff passed in 1868 s
+    === top-gds passed in 324 s
+    === top-reports passed in 11 s
+    === top-views passed in 18 s
+    SIGNOFF PASS fic_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    === top-signoff passed in 1353 s
+    30 passed, 0 failed
+
+The tile's final DEF is release 1.2's (md5 9fe7cf00eaec), and the top's is
+new (md5 6c08e0b973fc), equal to the working build's run 3 of the record
+"Release 1.4". The top has no frozen check now. Its faults check planted
+``tests/faults/config_lost_clear_at_release.patch`` on the new RTL, and the
+register run caught it::
+
+    PASS  faults       1 of 1 items passed
+    caught by bench:run/test=registers,seed=1: BENCH FAIL: 2 errors, after: BENCH ERROR 7301.730 ns dut:
+    CTRL[2] configuration lost reads 0 after a write of CTRL[2] = 1 taken at edge L+0 of the release hold, expected 1
+
+The top's record in ``runs/signoff.csv`` took the new figures: setup
++26.9 ps over all modes at SS, hold +11.6 ps at FF, 8,651 synthesis cells,
+45,178 timed endpoints, 251,498 um of wire and 95.33 mW for the region.
+The tile's figures are release 1.2's. Coverage of the top bench is 99.65%
+of lines and 99.29% of branches, its default mutant draw catches 29 of 30
+and 20 of 20, gate simulation passes 24 of 24 (the twelve runs on the
+synthesized and the final netlist), and the RTL runs took 21.8 s of
+simulation. The top's drc took 1,184 s.
+
+``signoff run --release`` then judged each level on the same build, with
+every group, the lock and the record compared (17 figures of the top and
+20 of the tile)::
+
+    signoff run -j 8 signoff/fic_top.toml --release
+    PASS  lock         2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS fic_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff run -j 8 signoff/fic_tile.toml --release
+    PASS  lock         2 of 2 items passed
+    PASS  gatesim      14 of 14 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release run took 26 min, drc the longest at 1,324 s, and the
+tile's 12 min. The whole run took 1 h 46 min, from 17:27 to 19:13 UTC on
+2026-12-25.
+
+``make handoff`` wrote 34 files, each marked d3b86f9 and none dirty; the
+three files of the top's metal-only change are gone from it. ``make
+handoff-sdc-check`` passed with every slack equal under our constraints and
+the plain SDC::
+
+    fic_top   func             22.7472         22.7472           11.7144        11.7144        0.0000
+    fic_top   off              16.5435         16.5435           11.7144        11.7144        0.0000
+    fic_top   shift           349.0446        349.0446           11.7144        11.7144        0.0000
+    handoff sdc check passed
+
+``make analyses`` ran its seven analyses and their bad inputs (8 passed, 0
+failed). The top's picture and its VSS drop map changed with the new
+layout and are committed from this run; the tile's picture is the
+committed one. Its repair classes (3,104 repair cells, 1,443 of them for hold) are in
+the record "Release 1.4".
+
+CI (``.ci/run`` with an empty HOME) passed on a clean checkout of d3b86f9
+(12 passed, 0 failed) in 19 min 46 s.
+
+
 Bench closure on release 1.3.1
 ------------------------------
 

@@ -62,3 +62,9 @@ release_signoff,2026-12-25,d5f9db8,fic_top,signoff,39.8,0.0,10.3,0,0,2458.0,1226
 release_signoff,2026-12-25,4b99ddb,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,bench closure on 1.3.1: design of 1.3.1 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS (27 passed); signoff run --release SIGNOFF PASS (28 passed)
 release_signoff,2026-12-25,4b99ddb,fic_top,signoff,39.8,0.0,10.3,0,0,2458.0,12262,bench closure on 1.3.1: design of 1.3.1 byte for byte (final.def md5 a27609314269 on base d4047a27d211); stronger bench; make signoff SIGNOFF PASS (31 passed) with frozen and faults; default mutant draw 29/30 and 20/20; signoff run --release SIGNOFF PASS (32 passed); hand-off 37 files
 mutant_draws,2026-12-25,4b99ddb,fic_top,mutants,,,,,,,,draws 2 to 16 with the closure's bench: 26 to 30 of 30 and 18 to 20 of 20 each; 37 survivors listed in runs/bench_closure_1_3_1.rst
+top_reset_edges_1,2026-12-25,e84c362-dirty,fic_top,global_route,3.9,0.0,3.0,,,,,release 1.4 run 1: units' push and pop on the gated port outputs; before repair; worst path stream_out2_ready to its head register; stopped there (runs/release_1_4.rst)
+top_reset_edges_2,2026-12-25,e84c362-dirty,fic_top,eco,40.8,0.0,12.2,,,,,release 1.4 run 2: push and pop on the registers; global route +21.9 ps after repair; sign-off crossings failed on the gated readiness ahead of the STATUS[2] synchronizer
+top_reset_edges_3,2026-12-25,dfda434,fic_top,eco,22.7,0.0,11.7,,,,,release 1.4 run 3 (the release layout with final.def md5 6c08e0b973fc): STATUS[2] from a register; setup at SS and hold at FF from the flow; 3094 repair buffers and 10 inverters
+top_reset_edges_3,2026-12-25,dfda434,fic_top,signoff,26.9,0.0,11.6,0,0,2439.8,12502,release 1.4 run 3 in the working build: make top-signoff SIGNOFF PASS (30 passed); top's own power 7.96 mW
+release_signoff,2026-12-25,d3b86f9,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.4: tile of release 1.2 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS (27 passed); signoff run --release SIGNOFF PASS (28 passed)
+release_signoff,2026-12-25,d3b86f9,fic_top,signoff,26.9,0.0,11.6,0,0,2439.8,12502,release 1.4: the top laid out again from the mended RTL (final.def md5 6c08e0b973fc); make signoff SIGNOFF PASS (30 passed) with the planted priority fault caught; signoff run --release SIGNOFF PASS (31 passed); 30 of 30 targets; hand-off 34 files; own power 7.96 mW
