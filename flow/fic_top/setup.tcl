@@ -94,6 +94,10 @@ set clock_tree_options {}
 set hold_margin 8
 # Delay cells serve hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Each hold repair, at the tree, at global route and in the ECO stage, pads
+# only the ends that miss the margin, and leaves the ends that meet it as
+# they are
+set hold_repair to_margin
 
 # routing
 # Repair buffers for slew and wire length stay only where their net's loads

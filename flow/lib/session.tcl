@@ -69,15 +69,22 @@ proc load_netlist {netlist corners} {
     load_timing
 }
 
-# Hold repair, with the level's delay cells freed for it alone
+# Hold repair, with the level's delay cells freed for it alone. A level that
+# sets hold_repair to to_margin has the hook pad only the ends under its
+# margin.
 proc repair_hold {} {
-    global hold_margin hold_cells
+    global hold_margin hold_cells hold_repair
     set cells {}
     if {[info exists hold_cells]} {
         set cells [get_lib_cells $hold_cells]
         unset_dont_use $cells
     }
-    repair_timing -hold -hold_margin $hold_margin
+    if {[info exists hold_repair] && $hold_repair eq "to_margin"} {
+        source $::env(FLOW_HOOKS)/hold_repair.tcl
+        hold_repair_to_margin $hold_margin
+    } else {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     if {[llength $cells] > 0} {
         set_dont_use $cells
     }
