@@ -596,6 +596,18 @@ bumps, floorplan, power grid and spare groups, and its cells are placed
 and routed anew, so every layer of the top's GDS is new and all ten spare
 groups are complete again.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 keeps the RTL, the constraints and the tile of release 1.4
+and lays the top out again with one change to its flow: every hold repair
+of the top, at the clock tree, at global route and after routing, pads only
+the paths that miss the 8 ps hold margin and leaves the paths that meet it
+as they are. The top keeps its outline, pins, bumps, floorplan, power grid,
+spare groups, global placement and clock tree. Its repair cells are new,
+the legalization around them moves some of the other cells, and it is
+routed anew, so every routing layer of the top's GDS changes again.
+
 Layers
 ------
 
