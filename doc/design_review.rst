@@ -607,3 +607,35 @@ and of the resets, fixed in release 1.4.
      - The resets run (``resets_first_cycle_port``,
        ``resets_first_cycle_streams``) and the model comparison in every
        reset cycle of every run.
+
+Review of release 1.4
+---------------------
+
+The layout of release 1.4 was measured against the figures that the
+project had stated before it. One finding came from that reading; it
+concerns the top's flow, and release 1.4.1 answers it with the RTL,
+constraints and tile of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - finding
+     - severity
+     - fix
+     - test
+   * - R1.4-1
+     - The top's new layout gave +11.5 ps of flat setup at SS over all
+       paths, against the project's +20 ps and +27.5 ps in release 1.3.1,
+       and 3,094 timing repair buffers, against 2,781. The top's hold
+       repairs padded ends that already met the 8 ps margin as well as
+       those under it, at the tree, at global route and after routing, so
+       every delay cell had at least +14.5 ps of hold slack through it on
+       the final parasitics, and the worst flat path, from
+       ``stream_out3_ready``, ran through one of 60.9 ps at SS.
+     - low
+     - Every hold repair of the top pads only the ends under the margin
+       (release 1.4.1). The top is laid out again.
+     - The flat timing check and the ECO stage's cell report of the top,
+       in the release run.

@@ -145,28 +145,29 @@ and every access to CTRL, JOIN and THRESH completes through it.
 
 Each clock has its tree inside the block. The chip balances its own trees
 against the insertion delays below (ps, from the clock pin). The register
-columns are those of the final layout reports of the release run, timed
-with the constraints' driving cell and derates, at the mean of the early and
-late arrival. The last column is the minimum and maximum clock tree path of
-the clock pin in the hand-off Liberty views, which are written without
-either, read at a 20 ps transition on the pin.
+columns are those of the final layout's clock balance reports of the
+release run of edf59dd, timed with the constraints' driving cell and
+derates, at the mean of the early and late arrival of a rising edge. The
+last column is the minimum and maximum clock tree path of a rising edge at
+the clock pin in that run's hand-off Liberty views, which are written
+without either, read at a 20 ps transition on the pin.
 
 ========== ====== ======= ================ ================ ================
 clock      corner mean    registers        tile clock pins  Liberty view
 ========== ====== ======= ================ ================ ================
-fab_clk    SS     318.4   306.6 to 329.6   168.4 to 180.5   280.9 to 333.7
-fab_clk    TT     235.3   224.9 to 244.8   118.7 to 129.0   208.6 to 241.0
-fab_clk    FF     189.9   180.4 to 197.1   91.4 to 100.5    163.4 to 195.0
-bus_clk    SS     155.4   152.2 to 157.9                    130.0 to 143.2
-bus_clk    TT     115.7   113.1 to 117.4                    100.2 to 109.6
-bus_clk    FF     93.3    90.9 to 95.4                      82.8 to 91.1
-reg_clk    SS     207.5   200.9 to 214.9                    177.2 to 202.6
-reg_clk    TT     150.9   146.2 to 154.9                    132.4 to 148.5
-reg_clk    FF     119.9   115.5 to 123.7                    106.7 to 120.4
+fab_clk    SS     321.5   310.3 to 338.4   176.3 to 181.5   282.7 to 334.9
+fab_clk    TT     235.3   226.3 to 248.4   124.6 to 129.9   210.1 to 242.9
+fab_clk    FF     187.1   179.2 to 198.1   95.7 to 101.1    165.8 to 195.3
+bus_clk    SS     155.2   150.2 to 159.7                    128.2 to 144.5
+bus_clk    TT     116.1   110.4 to 120.3                    98.2 to 112.2
+bus_clk    FF     94.6    87.6 to 98.6                      79.9 to 94.0
+reg_clk    SS     200.5   193.9 to 205.7                    171.4 to 194.1
+reg_clk    TT     144.3   139.3 to 152.0                    126.4 to 145.1
+reg_clk    FF     113.6   109.3 to 121.7                    101.0 to 117.8
 ========== ====== ======= ================ ================ ================
 
 The tile clock pins are driven early by the tile's own insertion delay
-(141.9 ps ahead of the register mean at SS), so that registers on both sides
+(142.0 ps ahead of the register mean at SS), so that registers on both sides
 of a tile boundary are clocked together. They are not sinks of the chip's
 tree.
 
@@ -536,18 +537,18 @@ nearest spare flop, and to a complete group. ``LEVEL_spares.csv`` of the
 hand-off lists every spare with its place and group.
 
 ================================== ============ ============
-farthest distance from any flop    tile (1.2)   top (1.4)
+farthest distance from any flop    tile (1.2)   top (1.4.1)
 ================================== ============ ============
 to a complete group                11.9 um      30.2 um
 to its second nearest spare flop   22.4 um      78.9 um
 to its third nearest spare flop    28.0 um      126.3 um
 ================================== ============ ============
 
-The tile's figures are from the release run of 61455a7, which release 1.4
-keeps byte for byte, and the top's from the release run of d3b86f9. So the
+The tile's figures are from the release run of 61455a7, which release 1.4.1
+keeps byte for byte, and the top's from the release run of edf59dd. So the
 tile can take a change of three flops anywhere, while at the top a
 two-flop change reaches every flop within 79 um and a three-flop change
-within 127 um. Every spare of both levels is unused in release 1.4. The
+within 127 um. Every spare of both levels is unused in release 1.4.1. The
 mix of groups can change only in a release that changes the base layers.
 
 Known limits
@@ -562,9 +563,9 @@ Known limits
   pins sit on the south edge, so their first and last links are long. Since
   release 1.2 each chain keeps its last flop and orders its groups of
   leaves by place from the scan_in pin, which shortened the first links. In
-  the final layout of release 1.4 (release run of d3b86f9) the first and
+  the final layout of release 1.4.1 (release run of edf59dd) the first and
   last links of chains 32 to
-  36 run 75.4 to 253.0 um from pin to flop pin (Manhattan distance), the
+  36 run 74.2 to 253.0 um from pin to flop pin (Manhattan distance), the
   longest out of chain 35's last flop; in release 1.1 they ran 103.5 to
   326.3 um. Only another pin placement or band split would shorten them
   further. They are timed in shift mode like every other link.

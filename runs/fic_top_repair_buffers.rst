@@ -298,3 +298,17 @@ Not checked: the pruning's 200 ps figure rests on the routed sign-off
 runs having no slew miss, not on a study of how far routing can move a
 slew. The probe of 30 nets read placement estimates on the global route's
 database.
+
+Release 1.4.1
+-------------
+
+Release 1.4 laid the top out again and reached 3,094 repair buffers, 1,443
+of them for hold. Every hold repair of the top then padded ends that
+already met the 8 ps margin as well as those under it, at each stage on
+that stage's estimates, and each delay cell of that layout had at least
++14.5 ps of hold slack through it on the final parasitics. Release 1.4.1
+has the top's hold repairs pad only the ends under the margin, and the top
+came to 2,098 repair buffers and 10 inverters, 491 of them hold buffers
+(330 from input ports, 130 on scan hops, 31 to output ports). The causes,
+trials and classes are in the record "Release 1.4.1: the top's hold repair
+to the margin alone".

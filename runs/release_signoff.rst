@@ -1,6 +1,113 @@
 Release sign-off run
 ====================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 was judged on a clean checkout of commit edf59dd with the
+locked limits in its parent folder and an empty build folder, by
+``scripts/release_run.sh`` under the machine's sign-off lock, at eight
+sign-off threads and four layout threads, with no step by hand. The
+script's step log::
+
+    2026-12-25 20:44:52 commit edf59ddf70173100d01222ee9659782fa331ede3
+    2026-12-25 20:44:52 make signoff
+    2026-12-25 21:28:51 make signoff exit 0
+    2026-12-25 21:28:51 signoff run --release fic_top
+    2026-12-25 21:28:51 make handoff handoff-sdc-check
+    2026-12-25 21:29:44 make handoff handoff-sdc-check exit 0
+    2026-12-25 21:29:44 make analyses top-picture tile-picture
+    2026-12-25 21:36:12 make analyses top-picture tile-picture exit 0
+    2026-12-25 21:48:52 signoff run --release fic_top exit 0: SIGNOFF PASS fic_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    2026-12-25 21:48:52 signoff run --release fic_tile
+    2026-12-25 21:57:56 signoff run --release fic_tile exit 0: SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    2026-12-25 21:57:56 release run exit 0
+
+``make signoff`` rebuilt both levels from the RTL to GDS and views, ran
+the whole sign-off of each level with its figures recorded, and then the
+23 own checks with their bad inputs::
+
+    === tile-gds passed in 62 s
+    === tile-views passed in 76 s
+    SIGNOFF PASS fic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    === tile-signoff passed in 612 s
+    === top-gds passed in 256 s
+    === top-reports passed in 10 s
+    === top-views passed in 20 s
+    SIGNOFF PASS fic_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    === top-signoff passed in 1404 s
+    30 passed, 0 failed
+
+The tile's final DEF is release 1.2's (md5 9fe7cf00eaec), and the top's is
+new (md5 867a40bf8e34), equal to trial A's and the working build's in the
+record "Release 1.4.1: the top's hold repair to the margin alone". The
+top's ECO stage read +40.1 ps of setup at SS and +3.6 ps of hold at FF on
+the routed wires, and put in 26 hold cells in two rounds::
+
+    ECO: after repair, setup 40.1 ps at ss, hold 8.1 ps at ff, 0 setup and 0 hold endpoints missed, 0 slew, 0 capacitance and 0 fanout violations
+    ECO: repair of hold, 26 cells inserted, 5 resized, 0 moved, 0 removed, 61 nets rerouted
+
+and its cell report counts 2,098 timing repair buffers and 10 inverters::
+
+    Timing Repair Buffer                   2098     235.10
+    Timing Repair inverter                   10       0.76
+
+The flat timing of both levels gave, in func::
+
+    func ss setup: all paths 28.7 ps, register to register 57.1 ps (u_stream_out_0.fabric_ready$_DFF_P_/QN to u_tile_0/g_side[1].g_ctl_track[0].u_out.track_out$_DFF_P_/D)
+    func ff hold: all paths 8.1 ps, register to register 8.1 ps (u_stream_out_2.memory[2][30]$_DFF_P_/QN to u_stream_out_3.fabric_ready$_DFF_P_/SI)
+
+and +27.6 ps setup over all paths in off and +349.5 ps in shift, with
++8.4 ps and +8.1 ps of hold at FF. The top's faults check planted
+``tests/faults/config_lost_clear_at_release.patch`` and the bench caught
+it. The top's record in ``runs/signoff.csv`` took the new figures: setup
++43.6 ps over all modes at SS, hold +5.9 ps at FF, 2,381.7 um2 of cells,
+250,444 um of wire and 95.20 mW for the region; the tile's figures are
+release 1.2's. Coverage of the top bench is 99.65% of lines and 99.29% of
+branches, its default mutant draw catches 29 of 30 and 20 of 20, gate
+simulation passes 24 of 24 (the twelve runs on the synthesized and the
+final netlist), and the RTL runs took 26.1 s of simulation. The top's drc
+took 1,207 s.
+
+``signoff run --release`` then judged each level on the same build, with
+every group, the lock and the record compared (17 figures of the top and
+20 of the tile)::
+
+    signoff run -j 8 signoff/fic_top.toml --release
+    PASS  lock         2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS fic_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff run -j 8 signoff/fic_tile.toml --release
+    PASS  lock         2 of 2 items passed
+    PASS  gatesim      14 of 14 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release run took 20 min, drc the longest at 1,041 s, and the
+tile's 9 min. The whole run took 1 h 13 min, from 20:44 to 21:57 UTC on
+2026-12-25.
+
+``make handoff`` wrote 34 files, each marked edf59dd and none dirty.
+``make handoff-sdc-check`` passed with every slack equal under our
+constraints and the plain SDC::
+
+    fic_top   func             40.1039         40.1039            8.0875         8.0875        0.0000
+    fic_top   off              31.6407         31.6407            8.1922         8.1922        0.0000
+    fic_top   shift           349.4623        349.4623            8.0875         8.0875        0.0000
+    handoff sdc check passed
+
+``make analyses`` ran its seven analyses and their bad inputs (8 passed, 0
+failed). The top's picture and its VSS drop map changed with the new
+layout and are committed from this run; the tile's picture is the
+committed one. Its repair classes (2,108 repair cells, 491 of them for
+hold) are in the record "Release 1.4.1: the top's hold repair to the
+margin alone".
+
+CI (``.ci/run`` with an empty HOME) passed on a clean checkout of edf59dd
+(12 passed, 0 failed) in 11 min 25 s.
+
 Release 1.4
 -----------
 

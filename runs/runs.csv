@@ -68,3 +68,7 @@ top_reset_edges_3,2026-12-25,dfda434,fic_top,eco,22.7,0.0,11.7,,,,,release 1.4 r
 top_reset_edges_3,2026-12-25,dfda434,fic_top,signoff,26.9,0.0,11.6,0,0,2439.8,12502,release 1.4 run 3 in the working build: make top-signoff SIGNOFF PASS (30 passed); top's own power 7.96 mW
 release_signoff,2026-12-25,d3b86f9,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.4: tile of release 1.2 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS (27 passed); signoff run --release SIGNOFF PASS (28 passed)
 release_signoff,2026-12-25,d3b86f9,fic_top,signoff,26.9,0.0,11.6,0,0,2439.8,12502,release 1.4: the top laid out again from the mended RTL (final.def md5 6c08e0b973fc); make signoff SIGNOFF PASS (30 passed) with the planted priority fault caught; signoff run --release SIGNOFF PASS (31 passed); 30 of 30 targets; hand-off 34 files; own power 7.96 mW
+top_hold_to_margin_B,2026-12-25,0274ac3-dirty,fic_top,eco,24.0,0.0,8.1,,,,,release 1.4.1 trial B: hold repair to the margin alone at global route and in the ECO stage; 2133 repair buffers and 10 inverters; flat setup +12.5 ps at SS over all paths
+top_hold_to_margin_A,2026-12-25,0274ac3-dirty,fic_top,eco,40.1,0.0,8.1,,,,,release 1.4.1 trial A (the release flow): hold repair to the margin alone at every stage; 2098 repair buffers and 10 inverters; flat setup +28.7 ps at SS and flat hold +8.1 ps at FF over all paths; final.def md5 867a40bf8e34
+release_signoff,2026-12-25,edf59dd,fic_tile,signoff,23.0,0.0,8.7,0,0,2146.3,15312,release 1.4.1: tile of release 1.2 byte for byte (final.def md5 9fe7cf00eaec); make signoff SIGNOFF PASS (27 passed); signoff run --release SIGNOFF PASS (28 passed)
+release_signoff,2026-12-25,edf59dd,fic_top,signoff,43.6,0.0,5.9,0,0,2381.7,11506,release 1.4.1: the top laid out again with hold repair to the margin alone (final.def md5 867a40bf8e34); make signoff SIGNOFF PASS (30 passed) with the planted fault caught; signoff run --release SIGNOFF PASS (31 passed); 30 of 30 targets; hand-off 34 files; 2098 repair buffers; flat setup +28.7 ps; own power 7.83 mW

@@ -19,16 +19,16 @@ fic_tile,timed_endpoints,13656
 fic_tile,wire_length_um,136243
 fic_top,bench_bus_words_per_cycle,1
 fic_top,bench_edge_words_per_cycle,8
-fic_top,cell_area_um2,2439.8
+fic_top,cell_area_um2,2381.72
 fic_top,core_area_um2,49588.3
 fic_top,die_area_um2,49759.3
 fic_top,excepted_endpoints,789
 fic_top,exceptions,21
-fic_top,hold_slack_ns,0.011551
+fic_top,hold_slack_ns,0.005911
 fic_top,max_delays_ns,5.909
 fic_top,period_ns,0.909
-fic_top,power_mw,95.329
-fic_top,setup_slack_ns,0.026938
+fic_top,power_mw,95.2035
+fic_top,setup_slack_ns,0.043615
 fic_top,synth_cells,8651
 fic_top,timed_endpoints,45178
-fic_top,wire_length_um,251498
+fic_top,wire_length_um,250444
